@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it.
+They were given only the requirements and the plan, worked concrete cases
+through it, and reported the faults below with their failing cases. The
+plan was fixed as the table says. The last column names the bench run
+(``+test=NAME``) or flow run that covers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Loop of about 15 slots with every instance recirculating once: slots
+       124 to 134 are idle, and the surge step takes 278 cycles against 256
+     - high
+     - A recirculation takes the next slot ahead of new instances. The loop
+       is D = 8 + 4N slots, 16 at two stages, which divides 64. The tail
+       bound is given in the specification, and an assertion in
+       ``mvem_seq`` checks that no slot is idle while an instance waits.
+       The surge figure is recorded, not bounded at 128
+     - ``workload`` (surge figures); the sequencer assertion in every run
+   * - 2
+     - The surge figure could subtract its own first-result latency and hide
+       2D cycles when the first result is a second pass
+     - medium
+     - Both step figures subtract the settled step's latency
+     - ``workload``
+   * - 3
+     - Solve cycle 8 held a 16 x 16 multiply and a carry-propagate add on
+       the loop, about 1 ns over the stage budget
+     - high
+     - The update is a p + b psi with a and b formed once per instance.
+       The pass is ratio and a p, address, read, fraction x slope, add,
+       b x psi, add, convergence
+     - placed timing of the solve loop at the slow corner; the eight-cycle
+       assertion in ``mvem_solve`` in every run
+   * - 4
+     - Grid cell 31 read a corner that does not exist: row 32 wrapped to
+       row 0
+     - medium
+     - The cell is clamped to 0-30 with a signed fraction, and the
+       interpolator extrapolates from the edge cell, also past surge and
+       choke
+     - ``edges``
+   * - 5
+     - The integrators sat beyond S1 from the state write-back and the
+       results, with buses of 400 to 850 um across the state banks
+     - medium
+     - The integrators share the channel between S0 and S1 with the
+       sequencer, and the ring and BIST move to the north edge
+     - floorplan picture and placed timing
+   * - 6
+     - A tick between the hold-rank copy's sample and its commit ran
+       instance 0 on the old configuration and the rest on the new one
+     - high
+     - A staging register is sampled and confirmed while the request is up,
+       and copied into the hold rank in one cycle at the step boundary. A
+       tick in that cycle is held for one cycle
+     - ``ring``
+   * - 7
+     - Shifts in the first ring cycles after a ring reset were lost while
+       the synchroniser still held reset
+     - high
+     - ``ring_busy`` is high during the ring reset, controls are ignored
+       while it is high, and the reset ends at the synchroniser's release
+     - ``ring_reset``
+   * - 8
+     - Too few result credits gave a settled step of about 146 cycles, a
+       registered ``res_ready`` presented a word twice, and ``map_ready``
+       lagged the tick
+     - medium
+     - C = ceil((L + d) / 2) + 1 credits, ``res_ready`` acts on the output
+       stage directly, and ``map_ready`` falls in the cycle after a tick
+       with an earlier write completed before the first read
+     - ``workload`` (step_cycles), ``backpressure``, ``overrun``
+   * - 9
+     - Clock gates keyed only to slots in flight stopped map writes and left
+       result words stranded between steps
+     - medium
+     - Each gate's enable is the OR of all the unit's pending work
+     - map loads between steps in every run, ``backpressure``
+   * - 10
+     - A core reset between the core's acknowledge and the ring's load of
+       the status snapshot tore the read-back
+     - medium
+     - The snapshot is not cleared by ``rst_n``, and a capture is marked
+       invalid unless the acknowledge holds one ring edge after the load
+     - ``both_resets``
+   * - 11
+     - The limits' cell figure is twice the estimate, and no goal holds
+       insertion delay
+     - high
+     - No change. The cell ceiling allows for synthesis settings, and the
+       required size is held by the sizing rule and reported against
+       31,000 in the README. Insertion delay is measured by the project's
+       own script, since the sign-off command's clock latency leaves out
+       the SRAMs' clock pins
+     - README size row; insertion delay script on every routed run
+   * - 12
+     - A surge goal of 128 cycles cannot pass with a loop that does not
+       divide 64
+     - high
+     - As row 1: the surge figure is recorded and the slot rule asserted
+     - as row 1
+   * - 13
+     - IR drop and electromigration judged on power diluted by pipeline fill
+       and drain read up to 2.56% at 1.25 times peak
+     - medium
+     - The workload prints ``peak_from_ns`` and ``peak_to_ns``, the
+       full-rate interval, and the power window uses them
+     - sign-off power and IR on every routed run
+   * - 14
+     - The grid was graded toward the inner corner, but the south-east tap
+       carries 27.6 mA at 1.25 times peak, over a 2.2 um TopMetal1 strap's
+       limit
+     - medium
+     - Straps are sized outward from the taps, with at least 4 um of
+       TopMetal1 and 33 TopVia1 cuts a tap and a feeder ring on the west
+       and south edges. Drop is checked at both arm tips and the inner
+       corner
+     - electromigration and IR reports on every routed run
+   * - 15
+     - Cell and area estimates were below the plan's own structures
+     - medium
+     - The estimates were raised to about 37,500 cells at two stages, and
+       the count at every stage value is taken at the first synthesis and
+       recorded with the choice
+     - first synthesis record in runs/

@@ -1,0 +1,410 @@
+Cubeb-MVEM specification
+========================
+
+Cubeb-MVEM steps 64 turbocharged air-path instances of a mean-value engine
+model for an engine hardware-in-the-loop simulator. Each step reads every
+instance's state, looks up its compressor and turbine maps, solves the
+throttle flow against intake manifold pressure, integrates shaft speed and
+the boost and exhaust volumes, and writes the next state. The block is
+``mvem``, one flat level in IHP SG13G2, clocked at 133 MHz (7.5 ns).
+
+The ports, the register ring's map and the word formats are in the interface
+document. This document gives the function, the timing of the pipeline, the
+memories, clocks, resets and modes, and the floorplan with its budgets.
+
+Overview
+--------
+
+The units are:
+
+================  ==============  ==========================================================
+Unit              Module          Work
+================  ==============  ==========================================================
+Sequencer         mvem_seq        step control, slots, state ping-pong, actuator intake,
+                                  recirculation, result credits, map-load decode
+Map index         mvem_mapidx     corrected speed, pressure ratios, grid cells and fractions,
+                                  surge and exponent addresses, solve coefficients
+Interpolator      mvem_interp     bilinear lookup of both maps, surge and choke extrapolation
+Solve stage       mvem_solve      one fixed-point pass of the throttle solve; SOLVE_STAGES copies
+Integrators       mvem_integ      powers, shaft speed, boost and exhaust volumes, write-back
+Result path       mvem_result     result FIFO and result stream
+Register ring     mvem_ring       configuration shift rank, staging, hold rank, status capture
+Memory BIST       mvem_mbist      March C- on every SRAM through its BIST port
+================  ==============  ==========================================================
+
+``SOLVE_STAGES`` (N below) is a parameter of ``mvem``. The default is 2, which
+gives the required 14 SRAMs. Values 1 to 3 are supported.
+
+Number formats
+--------------
+
+Every stored quantity is a 16-bit field. The formats are:
+
+================  ===========  ======================================================
+Quantity          Format       Meaning of one
+================  ===========  ======================================================
+pressure          Q4.12        1 bar is 4096
+pressure ratio    Q4.12        1.0 is 4096
+1/p_boost         Q2.14        1/bar is 16384
+shaft speed       unsigned     normalized, full scale 65535
+flow              unsigned     normalized, full scale 65535
+gains, factors    Q1.15        1.0 is 32768
+flow function     Q0.16        1.0 is 65536
+grid fraction     signed Q5.10 one grid cell is 1024, held to [-8192, 8191]
+================  ===========  ======================================================
+
+In the equations, ``>>`` is an arithmetic shift right of the exact product
+(so it rounds toward minus infinity), ``sat(x)`` limits x to [0, 65535] and
+``clamp(x, lo, hi)`` limits x to [lo, hi]. Differences are signed and exact.
+
+Model of one instance
+---------------------
+
+State word 0 is {n, pb, pe, pi} (shaft speed, boost, exhaust and intake
+manifold pressure, bits 63:48 down to 15:0). State word 1 is
+{ipb, wc, wt, wthr}: 1/p_boost and the last compressor, turbine and throttle
+flows. The actuator word is {thr, keng, wg, fuel}: throttle flow
+coefficient (Q0.16), engine pumping coefficient (Q1.15), wastegate opening
+(Q0.16) and fuel flow. The configuration fields (gain, tol, c_speed, c_flow,
+inv_pamb, k_shaft, k_boost, k_exhaust, pass_cap) come from the hold rank.
+
+Front end
+~~~~~~~~~
+
+The map index unit forms, on every pass::
+
+    nc  = sat((n  * c_speed)  >> 15)           corrected speed
+    prc = sat((pb * inv_pamb) >> 14)           compressor pressure ratio
+    prt = sat((pe * inv_pamb) >> 14)           turbine expansion ratio
+
+    cx  = min(nc >> 10, 30)                    speed cell, 0 to 30
+    fx  = clamp(nc - 1024 * cx, -8192, 8191)
+    uc  = prc - 4096                           signed
+    cyc = clamp(uc >> 10, 0, 30)               compressor ratio cell
+    fyc = clamp(uc - 1024 * cyc, -8192, 8191)
+    ut  = prt - 4096
+    cyt = clamp(ut >> 10, 0, 30)
+    fyt = clamp(ut - 1024 * cyt, -8192, 8191)
+
+    asc = nc >> 8                              surge and choke address
+    apc = clamp((prc - 4096) >> 6, 0, 255)     compressor exponent address
+    apt = clamp((prt - 4096) >> 6, 0, 255)     turbine exponent address
+
+    a   = max(32768 - ((gain * keng) >> 15), 0)
+    k   = (thr * pb) >> 16                     throttle factor K
+    b   = sat((gain * k) >> 15)
+
+The grid has 32 by 32 points, so a cell runs from 0 to 30. The cell is
+clamped and the fraction carries the rest, so a point past the last cell (or
+below a ratio of 1.0) is extrapolated from the edge cell.
+
+Map lookup
+~~~~~~~~~~
+
+Grid point (i, j) of a map, with i on speed and j on pressure ratio, is held in
+corner bank 2 (i mod 2) + (j mod 2) at address 16 (i div 2) + (j div 2), as
+the word {f, e}. The four corners of cell (cx, cy) therefore lie in four
+different banks, and one read of all four banks gives the cell. For each
+field g of the word, with g00 at (cx, cy), g10 at (cx + 1, cy), g01 at
+(cx, cy + 1) and g11 at (cx + 1, cy + 1)::
+
+    gx0 = sat(g00 + (((g10 - g00) * fx) >> 10))
+    gx1 = sat(g01 + (((g11 - g01) * fx) >> 10))
+    g   = sat(gx0 + (((gx1 - gx0) * fy) >> 10))
+
+The compressor map gives corrected flow ``wm`` and the reciprocal of its
+isentropic efficiency ``iec`` (Q2.14). The turbine map gives corrected flow
+``wtm`` and efficiency ``et`` (Q0.16). The surge and choke table word at
+``asc`` is {ws, wch}. Past the surge line the flow is extrapolated at half
+slope, and past the choke line at one eighth::
+
+    if wm < ws:       wcc = ws - ((ws - wm) >> 1)
+    else if wm > wch: wcc = wch + ((wm - wch) >> 3)
+    else:             wcc = wm
+
+Throttle solve
+~~~~~~~~~~~~~~
+
+The throttle update p + gain (K psi - keng p) is written as a p + b psi, with a
+and b formed once per instance. Each solve stage s has its own flow-function
+table Fs, whose word is {psi, slope} with a signed slope per address step. A
+pass through one stage, from iterate p::
+
+    r    = min((p * ipb) >> 10, 65535)         p / p_boost, Q0.16
+    ap   = (a * p) >> 15
+    psi, slope = Fs[r >> 8]
+    ps   = sat(psi + (((r & 255) * slope) >> 8))
+    bp   = (b * ps) >> 16
+    pn   = sat(ap + bp)
+    conv = |pn - p| <= tol
+
+A stage whose input is already converged passes p, ps and conv through
+unchanged. The first stage of a pass starts from pi on the first pass and from
+the carried iterate on a recirculation, with conv clear.
+
+After the last stage, an instance that has not converged and whose pass
+number is below the cap (pass_cap, read as 1 when it is 0) recirculates with
+its iterate and the pass number plus one. Otherwise it completes, and is
+marked capped if it has not converged.
+
+Integration
+~~~~~~~~~~~
+
+A completing instance, with p and ps from the last stage, forms::
+
+    wc   = sat((wcc * c_flow) >> 15)
+    wtf  = sat((wtm * c_flow) >> 15)
+    wt   = (wtf * (65535 - wg)) >> 16
+    wthr = (k * ps) >> 16
+    weng = (keng * p) >> 15
+    pic  = P[apc] bits 31:16                   compressor exponent term
+    pit  = P[apt] bits 15:0                    turbine exponent term
+    pc   = sat((((wc * pic) >> 16) * iec) >> 14)
+    pt   = (((wt * pit) >> 16) * et) >> 16
+
+    n'   = sat(n  + (((pt - pc) * k_shaft) >> 16))
+    pb'  = sat(pb + (((wc - wthr) * k_boost) >> 16))
+    pe'  = sat(pe + (((weng + fuel - wt) * k_exhaust) >> 16))
+    t    = min((pb' * ipb) >> 12, 32767)
+    ipb' = sat((ipb * (32768 - t)) >> 14)
+    pi'  = p
+
+The reciprocal 1/p_boost is kept in the state and refined by one Newton step
+a model step, so no divider is needed. The host loads a good first value with
+the state. The new state words are {n', pb', pe', pi'} and
+{ipb', wc, wt, wthr}. The result word carries n', pb' and pi' with the
+instance number, the pass count and the capped flag.
+
+Pipeline and slots
+------------------
+
+One instance issues every two cycles, in a slot. Cycles below count from the
+issue edge (cycle 0 holds the issue registers) for N solve stages.
+
+=====================  ==========================================================
+Cycle                  Work
+=====================  ==========================================================
+0, 1                   state bank A read of words 2i and 2i+1; actuator word issued
+2, 3                   state words in registers at the macro's pins
+3                      corrected speed, ratios and K products
+4                      cells, fractions and addresses; compressor corner banks, SC
+                       and P (compressor) addressed
+5                      turbine corner banks and P (turbine) addressed; solve entry
+6, 7                   compressor and turbine corner words in registers
+6 to 13                compressor interpolation, surge and choke (result in 13)
+7 to 14                turbine interpolation (result in 14)
+5 + 8s                 output of solve stage s
+E = 5 + 8N             last solve output; the integrators start
+E + 10                 recirculation record back at the sequencer
+E + 10, E + 11         state bank B writes of words 2i and 2i+1
+E + 11                 result record to the result FIFO
+=====================  ==========================================================
+
+The completion latency is therefore L = 16 + 8N cycles (32 at two stages). The
+interpolator is shared: the compressor lookup runs one cycle ahead of the
+turbine lookup through the same registers.
+
+Solve pass
+~~~~~~~~~~
+
+A pass through a stage takes exactly eight cycles, because it carries state
+and extra registers would not shorten it.
+
+=====  ==================================================================
+Cycle  Work
+=====  ==================================================================
+1      r = p x ipb and a x p, in parallel
+2      r limited, table address to the macro
+3      table read into a register at the macro's pins
+4      fraction x slope
+5      psi + product
+6      b x psi
+7      pn = a p + b psi (add only)
+8      convergence test, and the wire to the next stage
+=====  ==================================================================
+
+An assertion in ``mvem_solve`` checks that every input is answered by an
+output exactly eight cycles later.
+
+Recirculation
+~~~~~~~~~~~~~
+
+An unconverged instance rides the integrator pipeline, which computes nothing
+that is stored for it, and is handed back to the sequencer in cycle E + 10. It
+takes the next slot ahead of any new instance, so the loop from a pass's issue
+to its recirculation's issue is D = 8 + 4N slots (16 slots, 32 cycles, at two
+stages). The record holds the instance number, the iterate, the pass number
+and the actuator word, which the state banks do not hold. Because at most
+one instance leaves the last stage per slot and it is issued in the next
+slot, one entry suffices. The recirculation re-reads its state words and runs
+the front end again, so every slot reads every map bank.
+
+A step issues 64 new instances and one slot for each recirculation. Slots are
+idle only when no instance is waiting: no recirculation is pending and either
+all 64 have issued or the next actuator word or a result credit is missing.
+An assertion in ``mvem_seq`` checks this rule. With D = 16, a step in which
+every instance recirculates the same number of times issues without an idle
+slot, since 16 divides 64. In general the idle slots of a step all follow the
+issue of its last new instance, and the last pass issues at most
+D (pass_cap - 1) slots after it.
+
+Result credits
+~~~~~~~~~~~~~~
+
+A new instance issues only with a free result credit, and a recirculation keeps
+its credit. A credit returns when its result word leaves on the result stream.
+The sequencer holds C = ceil((L + d) / 2) + 1 credits, where d is the delay
+from completion to the credit's return with ``res_ready`` high, and the result
+FIFO holds C words. A settled step with ``res_ready`` high therefore never
+waits for a credit, and a stalled result stream never loses a word.
+
+Steps
+-----
+
+A step starts on an accepted ``step_tick`` and ends when all 64 instances have
+completed and their state is written. The state banks then swap, so the next
+step reads what this one wrote. A step with no stalls and no recirculation
+issues in 128 cycles, and each recirculation adds one slot.
+
+A tick is accepted when no step runs, BIST is idle and the core is out of
+reset. A tick in any other cycle is counted as an overrun and dropped.
+``map_ready`` falls in the cycle after an accepted tick and stays low until the
+step ends. A map write accepted in the tick's cycle or the one before completes
+before the step's first read, and the first issue waits for it. Actuator words
+are taken in order, one for each new instance, instance 0 first. A slow host
+stretches the step.
+
+Memories
+--------
+
+============  ================================  ======  ==============================================
+Name          Macro                             Count   Contents
+============  ================================  ======  ==============================================
+S0, S1        RM_IHPSG13_1P_256x64_c2_bm_bist   2       instance state, ping-pong; words 128-255 unused
+C0 to C3      RM_IHPSG13_1P_256x32_c2_bm_bist   4       compressor corner banks {flow, 1/efficiency}
+T0 to T3      RM_IHPSG13_1P_256x32_c2_bm_bist   4       turbine corner banks {flow, efficiency}
+SC            RM_IHPSG13_1P_256x32_c2_bm_bist   1       {surge flow, choke flow} against corrected speed
+F1 to FN      RM_IHPSG13_1P_256x32_c2_bm_bist   N       flow-function table {psi, slope} of each stage
+P             RM_IHPSG13_1P_256x32_c2_bm_bist   1       {compressor, turbine} pressure-ratio exponent terms
+============  ================================  ======  ==============================================
+
+The macros sit behind ``mvem_sram_256x32`` and ``mvem_sram_256x64``. Their
+clock-to-output is 5.2 ns at the slow corner, so every read goes straight into
+a register at the macro's pins and no logic follows it in that cycle.
+A_DLY and A_BIST_DLY are tied to 1. All macros are written only between steps
+(map loads and BIST), except bank B, which takes the step's write-back. The
+state bank read by a step is bank A: S0 after a core reset, then alternating.
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  =======================  ==================================
+Clock          Port      Period                   Domain
+=============  ========  =======================  ==================================
+clk            clk       7.5 ns                   everything but the ring shift rank
+ring_clk       ring_clk  50 ns, asynchronous      ring shift rank and its handshake side
+=============  ========  =======================  ==================================
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+asserts asynchronously and is released through ``mvem_reset_sync``, two edges
+of its own clock after the pin rises. That release ends the reset, and the
+first access may come in the next cycle. ``test_mode`` bypasses both
+synchronisers.
+
+==========  ==============================  ====================================================
+Reset       Minimum low time                What it does alone
+==========  ==============================  ====================================================
+rst_n       3 clk cycles (22.5 ns)          clears the pipeline, the actuator and result FIFOs, the
+                                            credits, the step, the bank pointer (S0 next), the
+                                            staging register and the hold rank (to its defaults);
+                                            SRAM contents stay, but the host must reload state
+                                            before the next step; ticks are ignored
+ring_rst_n  3 ring_clk cycles (150 ns)      clears the shift rank, the update and capture requests
+                                            and the capture valid bit; the staging register, hold
+                                            rank and status snapshot stay
+==========  ==============================  ====================================================
+
+The minimum lengths cover the asynchronous clear and let the other domain's
+synchroniser see a request drop. No port accepts a transfer while its
+domain is in reset: ``act_ready`` and ``map_ready`` are low and ``res_valid``
+is low during a core reset, and ``ring_busy`` is high during a ring reset.
+
+The register ring's shift rank runs on ``ring_clk``. Its update and capture
+handshakes are four-phase, with two-flop synchronisers on each side. While an
+update request is up, the core samples the shift rank into a staging register
+and keeps the sample only if the request is still up three core cycles later,
+so a ring reset cannot leave a torn copy. The staging register goes into the
+hold rank in one cycle at the next step boundary, or at once when no step
+runs. A tick that arrives in that cycle is held for one cycle, so a step
+never mixes two configurations. The ring structure follows the universal
+boundary-scan cell, with separate shift and hold ranks, of the JTAG
+boundary-scan architecture paper, section III.1(c).
+
+For status read-back, the core loads its status snapshot when it sees the
+capture request and then raises the acknowledge. The snapshot is loaded only
+by this handshake and is not cleared by ``rst_n``. The ring loads the snapshot
+into the shift rank, and marks the capture valid only if the acknowledge is
+still up one ring edge after the load.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 40 ns (25 MHz). Full scan uses eight
+chains, seven on ``clk`` and one on ``ring_clk``, so no chain mixes clocks, and
+no chain ends on a synchroniser's first stage. ``scan_out`` is held at 0 by
+``test_mode`` in ``func``.
+
+Clock gates (``mvem_clock_gate`` on ``sg13g2_slgcp_1``, test enable from
+``test_mode``) stop a unit's registers only when it has no pending work: no
+record in flight or arriving, no map write to its macros, no BIST, no copy or
+capture, and an empty FIFO or buffer.
+
+Memory BIST
+-----------
+
+BIST runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0)
+on all SRAMs at once through their BIST ports, with the data background
+0x5555... and its complement. Each macro's output is compared with the
+expected word, and each macro has its own fail bit. BIST starts when the hold
+rank is loaded with ``bist_run`` set, runs only between steps, and leaves all
+SRAMs cleared to zero, so maps, tables and state must be loaded again. While
+it runs, both host streams are not ready and ticks count as overruns.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box less its north-east quarter, which the
+host-interface block fills. The map banks stand in two rows of four across the
+south arm, pins facing a channel that holds the interpolator. The compressor
+banks are on the west half and the turbine banks on the east. SC and the
+flow-function tables sit above them with the solve stages. The state banks
+face the channel that holds the sequencer and the integrators in the north
+arm, with P beside them and the ring and BIST at the north edge.
+
+Macros keep orientation N or FS, since their pins sit on Metal2 at the bottom
+edge. Actuator and map-load pins sit on the notch edges near the inner
+corner, results on the south edge, and the ring, step tick, clock, resets and
+test ports on the west edge.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, horizontal Metal5 straps, which cross the SRAMs'
+Metal4 supply pins, and vertical TopMetal1 straps. The chip's TopMetal2 rails
+tap in at five points per rail: three on the west edge (1/6, 1/2 and 5/6 of
+the height) and two on the south edge (1/4 and 3/4 of the width). These taps
+are the block's only supply pins, on TopMetal1. A feeder ring runs along the
+west and south edges, and the straps are sized outward from the taps, since
+electromigration near a tap binds before drop does.
+
+Budgets
+-------
+
+At the slow corner, 7.5 ns less 0.2 ns of uncertainty, the 5% derate and the
+scan multiplexer leaves about 5.9 ns of logic a stage, so a stage holds at
+most one 16 x 16 multiply and no carry-propagate add after it. An SRAM read
+(5.2 ns, about 6.0 ns with derate, setup and uncertainty) leaves no room for
+logic after the macro.
+
+Static IR drop is held to 2% per rail at 1.25 times the peak workload's power,
+which is 1.6% at that power. Electromigration is held to 60% of the technology
+LEF's DC limit at 1.25 times peak current, on every grid wire and via and on
+each clock trunk.
