@@ -28,7 +28,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=cap",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=overrun",
+      "+test=bist",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/mvem_model.py",

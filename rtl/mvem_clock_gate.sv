@@ -1,0 +1,16 @@
+// Clock gate on the kit's latch-based gating cell with a test enable.
+module mvem_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 gating_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule

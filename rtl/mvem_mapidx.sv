@@ -1,0 +1,297 @@
+// Map cells, fractions and table addresses, and the solve coefficients of each issued instance.
+module mvem_mapidx (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        issue_valid,
+  input  logic [3:0]  issue_pass,
+  input  logic [15:0] issue_iterate,
+  input  logic [63:0] issue_act,
+  input  logic [63:0] state_word,
+
+  input  logic [15:0] cfg_gain,
+  input  logic [15:0] cfg_c_speed,
+  input  logic [15:0] cfg_inv_pamb,
+
+  output logic        cmap_read,
+  output logic [7:0]  cmap_address0,
+  output logic [7:0]  cmap_address1,
+  output logic [7:0]  cmap_address2,
+  output logic [7:0]  cmap_address3,
+  output logic [15:0] cmap_fx,
+  output logic [15:0] cmap_fy,
+  output logic        cmap_odd_x,
+  output logic        cmap_odd_y,
+  output logic        sc_read,
+  output logic [7:0]  sc_address,
+
+  output logic        tmap_read,
+  output logic [7:0]  tmap_address0,
+  output logic [7:0]  tmap_address1,
+  output logic [7:0]  tmap_address2,
+  output logic [7:0]  tmap_address3,
+  output logic [15:0] tmap_fx,
+  output logic [15:0] tmap_fy,
+  output logic        tmap_odd_x,
+  output logic        tmap_odd_y,
+
+  output logic        ptab_read,
+  output logic [7:0]  ptab_address,
+
+  output logic        solve_valid,
+  output logic [15:0] solve_p,
+  output logic [15:0] solve_ipb,
+  output logic [15:0] solve_a,
+  output logic [15:0] solve_b,
+  output logic [15:0] throttle_k,
+
+  output logic        busy
+);
+
+  // VALID PIPELINE
+
+  logic [3:1] valid;    // record in cycles 1 to 3
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      cmap_read <= 1'b0;
+      sc_read <= 1'b0;
+      tmap_read <= 1'b0;
+      ptab_read <= 1'b0;
+      solve_valid <= 1'b0;
+    end else begin
+      valid[1] <= issue_valid;
+      valid[2] <= valid[1];
+      valid[3] <= valid[2];
+      cmap_read <= valid[3];
+      sc_read <= valid[3];
+      tmap_read <= cmap_read;
+      ptab_read <= valid[3] | cmap_read;
+      solve_valid <= cmap_read;
+    end
+  end
+
+  assign busy = |valid | cmap_read | sc_read | tmap_read | ptab_read | solve_valid;
+
+  // ISSUE CAPTURE
+
+  logic        first_pass1;
+  logic        first_pass2;
+  logic [15:0] iterate1;
+  logic [15:0] iterate2;
+  logic [15:0] engine_coefficient1;     // keng
+  logic [15:0] engine_coefficient2;
+  logic [15:0] throttle_coefficient1;   // thr
+  logic [15:0] throttle_coefficient2;
+
+  always_ff @(posedge clk) begin
+    first_pass1 <= (issue_pass < 4'd2);
+    first_pass2 <= first_pass1;
+    iterate1 <= issue_iterate;
+    iterate2 <= iterate1;
+    engine_coefficient1 <= issue_act[47:32];
+    engine_coefficient2 <= engine_coefficient1;
+    throttle_coefficient1 <= issue_act[63:48];
+    throttle_coefficient2 <= throttle_coefficient1;
+  end
+
+  // PRODUCTS
+
+  // Each product is split into partial products that are summed in the next
+  // cycle, because a full 16 x 16 multiply after the long state word route
+  // does not fit a cycle at the slow corner. The ratio and gain multipliers
+  // serve two records, one in cycle 2 and one in cycle 3, which never meet
+  // because issues come only on even cycles.
+  logic [15:0] shaft_speed;
+  logic [15:0] boost_pressure;
+  logic [15:0] intake_pressure;
+  logic [15:0] exhaust_pressure3;
+  logic [15:0] ratio_operand;
+  logic [15:0] gain_operand;
+  logic [15:0] throttle_factor;    // K
+
+  assign shaft_speed = state_word[63:48];
+  assign boost_pressure = state_word[47:32];
+  assign intake_pressure = state_word[15:0];
+
+  assign ratio_operand = valid[3] ? exhaust_pressure3 : boost_pressure;
+  assign gain_operand = valid[3] ? throttle_factor : engine_coefficient2;
+
+  always_ff @(posedge clk) begin
+    exhaust_pressure3 <= state_word[31:16];
+  end
+
+  // halves of n * c_speed, pb or pe * inv_pamb, and thr * pb
+  logic [23:0] speed_high_full;
+  logic [23:0] speed_low_full;
+  logic [23:0] ratio_high_full;
+  logic [23:0] ratio_low_full;
+  logic [23:0] throttle_high_full;
+  logic [23:0] throttle_low_full;
+
+  assign speed_high_full = shaft_speed * cfg_c_speed[15:8];
+  assign speed_low_full = shaft_speed * cfg_c_speed[7:0];
+  assign ratio_high_full = ratio_operand * cfg_inv_pamb[15:8];
+  assign ratio_low_full = ratio_operand * cfg_inv_pamb[7:0];
+  assign throttle_high_full = boost_pressure * throttle_coefficient2[15:8];
+  assign throttle_low_full = boost_pressure * throttle_coefficient2[7:0];
+
+  // Bits 7:0 of a low half never carry into the bits kept, so they are dropped.
+  logic [23:0] speed_high;
+  logic [15:0] speed_low;
+  logic [23:0] ratio_high;
+  logic [15:0] ratio_low;
+  logic [23:0] throttle_high;
+  logic [15:0] throttle_low;
+
+  always_ff @(posedge clk) begin
+    speed_high <= speed_high_full;
+    speed_low <= speed_low_full[23:8];
+    ratio_high <= ratio_high_full;
+    ratio_low <= ratio_low_full[23:8];
+    throttle_high <= throttle_high_full;
+    throttle_low <= throttle_low_full[23:8];
+  end
+
+  // gain * keng or gain * k in four 16 x 4 slices
+  logic [19:0] gain_slice_full [4];
+  logic [15:0] gain_slice0;    // bits 3:0 never carry
+  logic [19:0] gain_slice1;
+  logic [19:0] gain_slice2;
+  logic [19:0] gain_slice3;
+
+  assign gain_slice_full[0] = gain_operand * cfg_gain[3:0];
+  assign gain_slice_full[1] = gain_operand * cfg_gain[7:4];
+  assign gain_slice_full[2] = gain_operand * cfg_gain[11:8];
+  assign gain_slice_full[3] = gain_operand * cfg_gain[15:12];
+
+  always_ff @(posedge clk) begin
+    gain_slice0 <= gain_slice_full[0][19:4];
+    gain_slice1 <= gain_slice_full[1];
+    gain_slice2 <= gain_slice_full[2];
+    gain_slice3 <= gain_slice_full[3];
+  end
+
+  // sums
+  logic [23:0] speed_sum;          // (n * c_speed) >> 8
+  logic [23:0] ratio_sum;          // (pb or pe * inv_pamb) >> 8
+  logic [23:0] throttle_sum;       // (thr * pb) >> 8
+  logic [27:0] gain_sum;           // (gain * keng or k) >> 4
+  logic [16:0] speed_product;      // (n * c_speed) >> 15
+  logic [17:0] ratio_product;      // (pb or pe * inv_pamb) >> 14
+  logic [16:0] gain_product;       // (gain * keng or k) >> 15
+  logic [15:0] throttle_factor4;
+
+  assign speed_sum = speed_high + 24'(speed_low);
+  assign ratio_sum = ratio_high + 24'(ratio_low);
+  assign throttle_sum = throttle_high + 24'(throttle_low);
+  assign gain_sum = 28'(gain_slice0) + 28'(gain_slice1) + {4'd0, gain_slice2, 4'd0} + {gain_slice3, 8'd0};
+
+  assign speed_product = speed_sum[23:7];
+  assign ratio_product = ratio_sum[23:6];
+  assign throttle_factor = throttle_sum[23:8];
+  assign gain_product = gain_sum[27:11];
+
+  always_ff @(posedge clk) begin
+    throttle_factor4 <= throttle_factor;
+  end
+
+  // SPEED CELL
+
+  logic [15:0] corrected_speed;
+  logic [5:0]  speed_coarse;
+  logic [4:0]  speed_cell;
+  logic [16:0] speed_rest;
+  logic [15:0] speed_fraction;
+  logic [3:0]  speed_row_even;    // row of the even point of the cell
+  logic [3:0]  speed_row_odd;
+
+  assign corrected_speed = speed_product[16] ? 16'hffff : speed_product[15:0];
+  assign speed_coarse = corrected_speed[15:10];
+  assign speed_cell = (speed_coarse > 6'd30) ? 5'd30 : speed_coarse[4:0];
+  assign speed_rest = {1'b0, corrected_speed} - {2'b00, speed_cell, 10'd0};
+  assign speed_fraction = (speed_rest > 17'd8191) ? 16'd8191 : speed_rest[15:0];
+
+  assign speed_row_even = 4'((speed_cell + 5'd1) >> 1);
+  assign speed_row_odd = speed_cell[4:1];
+
+  // RATIO CELL
+
+  // Shared by both maps: the compressor ratio in cycle 3, the turbine ratio
+  // in cycle 4.
+  logic [15:0]        pressure_ratio;
+  logic signed [17:0] ratio_offset;
+  logic signed [7:0]  ratio_coarse;
+  logic [4:0]         ratio_cell;
+  logic signed [17:0] ratio_rest;
+  logic [15:0]        ratio_fraction;
+  logic signed [11:0] exponent_coarse;
+  logic [7:0]         exponent_address;
+  logic [3:0]         ratio_column_even;
+  logic [3:0]         ratio_column_odd;
+
+  assign pressure_ratio = (ratio_product[17:16] != 2'b00) ? 16'hffff : ratio_product[15:0];
+  assign ratio_offset = signed'({2'b00, pressure_ratio}) - 18'sd4096;
+
+  assign ratio_coarse = 8'(ratio_offset >>> 10);
+  assign ratio_cell = (ratio_coarse < 0) ? 5'd0 : (ratio_coarse > 8'sd30) ? 5'd30 : ratio_coarse[4:0];
+  // The offset never falls below -4096, so only the upper limit can bind.
+  assign ratio_rest = ratio_offset - signed'({3'b000, ratio_cell, 10'd0});
+  assign ratio_fraction = (ratio_rest > 18'sd8191) ? 16'd8191 : ratio_rest[15:0];
+
+  assign exponent_coarse = 12'(ratio_offset >>> 6);
+  assign exponent_address = (exponent_coarse < 0) ? 8'd0 : (exponent_coarse > 12'sd255) ? 8'd255 : exponent_coarse[7:0];
+
+  assign ratio_column_even = 4'((ratio_cell + 5'd1) >> 1);
+  assign ratio_column_odd = ratio_cell[4:1];
+
+  // MAP ADDRESSES
+
+  // Bank 2 (i mod 2) + (j mod 2) holds point (i, j) at 16 (i div 2) + (j div 2).
+  always_ff @(posedge clk) begin
+    cmap_address0 <= {speed_row_even, ratio_column_even};
+    cmap_address1 <= {speed_row_even, ratio_column_odd};
+    cmap_address2 <= {speed_row_odd, ratio_column_even};
+    cmap_address3 <= {speed_row_odd, ratio_column_odd};
+    cmap_fx <= speed_fraction;
+    cmap_fy <= ratio_fraction;
+    cmap_odd_x <= speed_cell[0];
+    cmap_odd_y <= ratio_cell[0];
+    sc_address <= corrected_speed[15:8];
+    ptab_address <= exponent_address;
+
+    tmap_address0 <= {cmap_address0[7:4], ratio_column_even};
+    tmap_address1 <= {cmap_address1[7:4], ratio_column_odd};
+    tmap_address2 <= {cmap_address2[7:4], ratio_column_even};
+    tmap_address3 <= {cmap_address3[7:4], ratio_column_odd};
+    tmap_fx <= cmap_fx;
+    tmap_fy <= ratio_fraction;
+    tmap_odd_x <= cmap_odd_x;
+    tmap_odd_y <= ratio_cell[0];
+  end
+
+  // SOLVE ENTRY
+
+  logic [15:0]        start_pressure3;
+  logic [15:0]        start_pressure4;
+  logic [15:0]        boost_inverse4;
+  logic signed [17:0] damping_full;
+  logic [15:0]        damping4;
+
+  assign damping_full = 18'sd32768 - signed'({1'b0, gain_product});
+
+  always_ff @(posedge clk) begin
+    start_pressure3 <= first_pass2 ? intake_pressure : iterate2;
+    start_pressure4 <= start_pressure3;
+    boost_inverse4 <= state_word[63:48];
+    damping4 <= (damping_full < 0) ? 16'd0 : damping_full[15:0];
+
+    solve_p <= start_pressure4;
+    solve_ipb <= boost_inverse4;
+    solve_a <= damping4;
+    solve_b <= gain_product[16] ? 16'hffff : gain_product[15:0];
+    throttle_k <= throttle_factor4;
+  end
+
+endmodule

@@ -1,0 +1,1836 @@
+`timescale 1ns / 1ps
+
+module mvem_tb;
+
+  // BENCH CONSTANTS
+  localparam int RING_BITS = 136;
+  localparam int LOAD_WORDS = 8192;
+  localparam int MAX_STEPS = 16;
+  localparam int SLOTS = 4;                 // steps whose results may be in flight at once
+  localparam int LOOP_SLOTS = 16;           // recirculation loop D at two solve stages
+  localparam int SETTLED_CREDITS = 17;      // fewest credits the credit rule allows at L = 32
+  localparam int STATUS_BITS = 56;          // valid bit and the three counters
+  localparam realtime RING_PERIOD = 50.0;
+  localparam realtime RING_START = 17.3;    // first ring edge, off the clk grid
+  localparam realtime WATCHDOG_NS = 1500000.0;
+
+  localparam int CONFIG_A = 0;              // the case configuration
+  localparam int CONFIG_B = 1;              // the same with k_shaft and k_boost at 0
+  localparam int CONFIG_Z = 2;              // all fields 0
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic step_tick = 1'b0;
+  logic act_valid = 1'b0;
+  logic [63:0] act_data = '0;
+  logic act_ready;
+  logic map_valid = 1'b0;
+  logic [47:0] map_data = '0;
+  logic map_ready;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic ring_sdi = 1'b0;
+  logic ring_shift = 1'b0;
+  logic ring_capture = 1'b0;
+  logic ring_update = 1'b0;
+  logic ring_sdo;
+  logic ring_busy;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  mvem dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .step_tick    (step_tick),
+    .act_valid    (act_valid),
+    .act_data     (act_data),
+    .act_ready    (act_ready),
+    .map_valid    (map_valid),
+    .map_data     (map_data),
+    .map_ready    (map_ready),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .res_ready    (res_ready),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_sdi     (ring_sdi),
+    .ring_shift   (ring_shift),
+    .ring_capture (ring_capture),
+    .ring_update  (ring_update),
+    .ring_sdo     (ring_sdo),
+    .ring_busy    (ring_busy),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  realtime period = 7.5;
+  int seed = 1;
+  int error_count = 0;
+  bit checks_on = 1'b0;
+  logic [31:0] random_state = 32'h2545_f491;
+
+  event clk_sample;                         // just before a rising clk edge
+  event cycle_done;                         // falling clk edge, streams driven
+  event ring_sample;
+  event ring_done;
+
+  longint cycle_count = 0;                  // rising clk edges so far
+  longint ring_cycle_count = 0;
+  realtime cycle_done_time = -1.0;
+  realtime ring_done_time = -1.0;
+
+  // ERRORS
+  function automatic void fail(string reason);
+    error_count++;
+    if (error_count == 1)
+      $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
+    else
+      $display("ERROR %s (at %0.1f ns)", reason, $realtime);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+  // A private generator keeps a seed's sequence independent of the simulator's own.
+  function automatic logic [31:0] next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic logic random_bit();
+    logic [31:0] value;
+    value = next_random();
+    return value[0];
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    forever begin
+      #(period / 2.0 - 0.1);
+      -> clk_sample;
+      #0.1;
+      clk = 1'b1;
+      #(period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ring_clk is started off the clk grid and runs free at its own period.
+  initial begin
+    #(RING_START - 0.1);
+    forever begin
+      -> ring_sample;
+      #0.1;
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0 - 0.1);
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  initial begin
+    wait (error_count > 0);
+    #(20000.0);
+    finish_run();
+  end
+
+  // CASE DATA
+  logic [135:0] config_memory [0:0];
+  logic [47:0] load_memory [0:LOAD_WORDS-1];
+  logic [63:0] act_memory [0:64*MAX_STEPS-1];
+  logic [63:0] res_memory [0:64*MAX_STEPS-1];
+  logic [135:0] case_config;
+  int load_count;
+  int step_count;
+  logic [15:0] state_n [0:63];
+  logic [15:0] state_pb [0:63];
+  logic [15:0] state_pi [0:63];
+
+  task automatic read_case(string name);
+    string folder;
+    logic [31:0] low_word [0:127];
+    logic [31:0] high_word [0:127];
+    bit low_seen [0:127];
+    bit high_seen [0:127];
+
+    folder = {"tests/cases/", name, "/"};
+    config_memory[0] = '1;
+    for (int i = 0; i < LOAD_WORDS; i++)
+      load_memory[i] = '1;
+    for (int i = 0; i < 64 * MAX_STEPS; i++) begin
+      act_memory[i] = '1;
+      res_memory[i] = '1;
+    end
+    $readmemh({folder, "config.hex"}, config_memory);
+    $readmemh({folder, "load.hex"}, load_memory);
+    $readmemh({folder, "act.hex"}, act_memory);
+    $readmemh({folder, "res.hex"}, res_memory);
+
+    // configuration
+    case_config = config_memory[0];
+    if (case_config[135:132] != 4'b0)
+      fail($sformatf("%sconfig.hex missing or has bits 135:132 set", folder));
+
+    // load words and initial state
+    load_count = int'(load_memory[0]);
+    if (load_count <= 0 || load_count >= LOAD_WORDS) begin
+      fail($sformatf("%sload.hex missing or its count %0d is out of range", folder, load_count));
+      load_count = 0;
+    end
+    for (int i = 0; i < 128; i++) begin
+      low_seen[i] = 1'b0;
+      high_seen[i] = 1'b0;
+    end
+    for (int i = 1; i <= load_count; i++) begin
+      logic [47:0] word = load_memory[i];
+      if (word == '1)
+        fail($sformatf("%sload.hex ends before its count", folder));
+      if (word[47:40] == 8'h20 && word[39:32] < 128) begin
+        low_word[word[38:32]] = word[31:0];
+        low_seen[word[38:32]] = 1'b1;
+      end
+      if (word[47:40] == 8'h21 && word[39:32] < 128) begin
+        high_word[word[38:32]] = word[31:0];
+        high_seen[word[38:32]] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 128; i++)
+      if (!low_seen[i] || !high_seen[i])
+        fail($sformatf("%sload.hex does not load state word %0d", folder, i));
+    for (int i = 0; i < 64; i++) begin
+      state_n[i] = high_word[2*i][31:16];
+      state_pb[i] = high_word[2*i][15:0];
+      state_pi[i] = low_word[2*i][15:0];
+    end
+
+    // expected results, sorted by instance
+    step_count = 0;
+    while (step_count < MAX_STEPS && res_memory[64*step_count] != '1) begin
+      for (int i = 0; i < 64; i++) begin
+        logic [63:0] word = res_memory[64*step_count + i];
+        if (word[52:48] != 5'b0 || word[63:58] != 6'(i) || word[57:54] == 4'd0)
+          fail($sformatf("%sres.hex line %0d is not a result of instance %0d", folder, 64*step_count + i, i));
+      end
+      if (act_memory[64*step_count + 63] == '1)
+        fail($sformatf("%sact.hex holds fewer words than step %0d needs", folder, step_count));
+      step_count++;
+    end
+    if (step_count == 0)
+      fail($sformatf("%sres.hex missing or empty", folder));
+  endtask
+
+  // CONFIGURATIONS
+  function automatic logic [135:0] config_value(int config_id);
+    logic [135:0] value;
+    value = case_config;
+    if (config_id == CONFIG_B) begin
+      value[95:80] = 16'h0;
+      value[111:96] = 16'h0;
+    end
+    if (config_id == CONFIG_Z)
+      value = '0;
+    return value;
+  endfunction
+
+  function automatic logic [135:0] default_config();
+    logic [135:0] value;
+    value = '0;
+    value[15:0] = 16'h2000;
+    value[31:16] = 16'h0004;
+    value[47:32] = 16'h8000;
+    value[63:48] = 16'h8000;
+    value[79:64] = 16'h4000;
+    value[95:80] = 16'h0100;
+    value[111:96] = 16'h0200;
+    value[127:112] = 16'h0200;
+    value[131:128] = 4'd4;
+    return value;
+  endfunction
+
+  // Result of step 0 from the loaded state under each configuration. With
+  // k_shaft and k_boost at 0 the new speed and boost equal the old ones and
+  // the rest is unchanged. With every field 0 the solve keeps pi in one pass.
+  function automatic logic [63:0] predicted_word(int config_id, int instance_number);
+    logic [63:0] word;
+    word = res_memory[instance_number];
+    if (config_id == CONFIG_B)
+      word = {word[63:48], state_n[instance_number], state_pb[instance_number], word[15:0]};
+    if (config_id == CONFIG_Z)
+      word = {6'(instance_number), 4'd1, 1'b0, 5'd0, state_n[instance_number],
+              state_pb[instance_number], state_pi[instance_number]};
+    return word;
+  endfunction
+
+  function automatic bit configs_differ(int first_id, int second_id);
+    for (int i = 0; i < 64; i++)
+      if (predicted_word(first_id, i) != predicted_word(second_id, i))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // STREAM DRIVER STATE
+  logic [63:0] act_queue [$];
+  logic [47:0] map_queue [$];
+  bit map_from_queue = 1'b0;
+  int act_stall_percent = 0;
+  int res_stall_percent = 0;
+  int stall_burst = 1;
+  int act_stall_left = 0;
+  int res_stall_left = 0;
+  bit res_block = 1'b0;                     // hold res_ready low
+
+  longint act_taken = 0;
+  longint map_taken = 0;
+  longint last_map_edge = -1;
+  longint last_tick_edge = -1;
+  longint tick_check_edge = -1;
+  int core_reset_edges = 0;                 // rising edges since rst_n rose, up to 3
+  int ring_reset_edges = 0;
+  bit res_stalled = 1'b0;
+  logic [63:0] res_stalled_word = '0;
+  longint res_presented_edge = 0;
+  realtime res_presented_time = 0.0;
+
+  // RESULT EXPECTATIONS
+  logic [63:0] expect_word [0:SLOTS-1][0:2][0:63];
+  int expect_alternatives [0:SLOTS-1];      // 0 checks the format only
+  int expect_required [0:SLOTS-1];
+  int expect_cap [0:SLOTS-1];
+  logic [2:0] expect_consistent [0:SLOTS-1];
+  logic [63:0] got_word [0:SLOTS-1][0:63];
+  bit got_seen [0:SLOTS-1][0:63];
+  longint got_edge [0:SLOTS-1][0:63];
+  int got_count [0:SLOTS-1];
+  longint tick_edge [0:SLOTS-1];
+  longint first_edge [0:SLOTS-1];
+  longint last_edge [0:SLOTS-1];
+  realtime first_time [0:SLOTS-1];
+  realtime last_time [0:SLOTS-1];
+  logic [63:0] record_word [0:63];
+
+  int steps_opened = 0;
+  int steps_closed = 0;
+  bit free_results = 1'b0;
+  longint free_count = 0;
+  int steps_since_reset = 0;
+  int overruns_since_reset = 0;
+  int capped_since_reset = 0;
+
+  function automatic void deliver_result(logic [63:0] word, longint edge_index, realtime edge_time);
+    int slot;
+    int instance_number;
+    string alternatives_text;
+
+    if (word[52:48] != 5'b0 || word[57:54] == 4'd0)
+      fail($sformatf("malformed result word %h", word));
+    if (free_results) begin
+      free_count++;
+      return;
+    end
+    if (steps_closed >= steps_opened) begin
+      fail($sformatf("result %h arrived with no step expected", word));
+      return;
+    end
+
+    slot = steps_closed % SLOTS;
+    instance_number = int'(word[63:58]);
+    if (got_seen[slot][instance_number]) begin
+      fail($sformatf("instance %0d delivered twice in step %0d (%h)", instance_number, steps_closed, word));
+      return;
+    end
+    got_seen[slot][instance_number] = 1'b1;
+    got_word[slot][instance_number] = word;
+    got_edge[slot][instance_number] = edge_index;
+    if (got_count[slot] == 0) begin
+      first_edge[slot] = edge_index;
+      first_time[slot] = edge_time;
+    end
+    last_edge[slot] = edge_index;
+    last_time[slot] = edge_time;
+    got_count[slot]++;
+
+    // value
+    if (expect_alternatives[slot] == 0) begin
+      if (int'(word[57:54]) > expect_cap[slot] || (word[53] && int'(word[57:54]) != expect_cap[slot]))
+        fail($sformatf("step %0d instance %0d: passes %0d and capped %0d disagree with the cap %0d",
+                       steps_closed, instance_number, word[57:54], word[53], expect_cap[slot]));
+    end else begin
+      for (int alternative = 0; alternative < expect_alternatives[slot]; alternative++)
+        if (word != expect_word[slot][alternative][instance_number])
+          expect_consistent[slot][alternative] = 1'b0;
+      if ((expect_consistent[slot] & 3'((1 << expect_alternatives[slot]) - 1)) == 3'b0) begin
+        alternatives_text = "";
+        for (int alternative = 0; alternative < expect_alternatives[slot]; alternative++)
+          alternatives_text = {alternatives_text, $sformatf(" %h", expect_word[slot][alternative][instance_number])};
+        fail($sformatf("step %0d instance %0d: got %h, expected%s%s", steps_closed, instance_number, word,
+                       alternatives_text, expect_alternatives[slot] > 1 ? " (no configuration fits the whole step)" : ""));
+        expect_consistent[slot] = '1;
+      end
+    end
+
+    // step complete
+    if (got_count[slot] == 64) begin
+      if (expect_required[slot] >= 0 && !expect_consistent[slot][expect_required[slot]])
+        fail($sformatf("step %0d did not run on the configuration it must use", steps_closed));
+      for (int i = 0; i < 64; i++)
+        capped_since_reset += int'(got_word[slot][i][53]);
+      steps_since_reset++;
+      steps_closed++;
+    end
+  endfunction
+
+  function automatic int prepare_step();
+    int slot;
+    slot = steps_opened % SLOTS;
+    expect_alternatives[slot] = 0;
+    expect_required[slot] = -1;
+    expect_cap[slot] = 15;
+    expect_consistent[slot] = '1;
+    got_count[slot] = 0;
+    for (int i = 0; i < 64; i++)
+      got_seen[slot][i] = 1'b0;
+    return slot;
+  endfunction
+
+  function automatic void expect_case_step(int slot, int alternative, int step);
+    for (int i = 0; i < 64; i++)
+      expect_word[slot][alternative][i] = res_memory[64*step + i];
+    if (expect_alternatives[slot] <= alternative)
+      expect_alternatives[slot] = alternative + 1;
+  endfunction
+
+  function automatic void expect_config(int slot, int alternative, int config_id);
+    for (int i = 0; i < 64; i++)
+      expect_word[slot][alternative][i] = predicted_word(config_id, i);
+    if (expect_alternatives[slot] <= alternative)
+      expect_alternatives[slot] = alternative + 1;
+  endfunction
+
+  function automatic void expect_recorded(int slot);
+    for (int i = 0; i < 64; i++)
+      expect_word[slot][0][i] = record_word[i];
+    expect_alternatives[slot] = 1;
+  endfunction
+
+  // After BIST every table and state word is 0, which gives n, pb and pi of 0 in one pass.
+  function automatic void expect_cleared_memories(int slot);
+    for (int i = 0; i < 64; i++)
+      expect_word[slot][0][i] = {6'(i), 4'd1, 1'b0, 5'd0, 48'd0};
+    expect_alternatives[slot] = 1;
+  endfunction
+
+  function automatic void record_step(int slot);
+    for (int i = 0; i < 64; i++)
+      record_word[i] = got_word[slot][i];
+  endfunction
+
+  // CORE DRIVER
+  // Transfers are judged just before each rising edge, after any reset the
+  // tests applied on the falling edge. Inputs change on the falling edge.
+  function automatic void sample_edge();
+    longint edge_index;
+    edge_index = cycle_count + 1;
+    if (!rst_n)
+      core_reset_edges = 0;
+    else if (core_reset_edges < 3)
+      core_reset_edges++;
+
+    if (act_valid && act_ready) begin
+      act_taken++;
+      if (act_queue.size() > 0)
+        void'(act_queue.pop_front());
+    end
+    if (map_valid && map_ready) begin
+      map_taken++;
+      last_map_edge = edge_index;
+      if (map_from_queue && map_queue.size() > 0)
+        void'(map_queue.pop_front());
+    end
+    if (res_valid && res_ready) begin
+      deliver_result(res_data, res_presented_edge, res_presented_time);
+      res_stalled = 1'b0;
+    end else begin
+      res_stalled = res_valid;
+      res_stalled_word = res_data;
+    end
+    if (step_tick)
+      last_tick_edge = edge_index;
+  endfunction
+
+  function automatic void check_outputs();
+    if (!checks_on)
+      return;
+    if (scan_out != 8'h00)
+      fail($sformatf("scan_out is %h with test_mode low", scan_out));
+
+    // no transfer in reset
+    if (core_reset_edges < 3 && (act_ready || map_ready || res_valid))
+      fail($sformatf("act_ready %0d map_ready %0d res_valid %0d during a core reset",
+                     act_ready, map_ready, res_valid));
+
+    // stalled result held
+    if (res_stalled && rst_n && core_reset_edges >= 3 && (!res_valid || res_data != res_stalled_word))
+      fail($sformatf("stalled result %h changed to valid %0d word %h", res_stalled_word, res_valid, res_data));
+    if (res_valid && !res_stalled) begin
+      res_presented_edge = cycle_count;
+      res_presented_time = $realtime - period / 2.0;
+    end
+
+    // map_ready after an accepted tick
+    if (tick_check_edge == cycle_count && map_ready)
+      fail("map_ready still high in the cycle after an accepted tick");
+  endfunction
+
+  function automatic bit stall_now(int percent, ref int left);
+    if (left > 0) begin
+      left--;
+      return 1'b1;
+    end
+    if (percent > 0 && random_below(100) < percent) begin
+      left = random_below(stall_burst);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void drive_streams();
+    logic [63:0] noise;
+    step_tick = 1'b0;
+    noise = {next_random(), next_random()};
+
+    // actuator words
+    if (act_queue.size() > 0 && !stall_now(act_stall_percent, act_stall_left)) begin
+      act_valid = 1'b1;
+      act_data = act_queue[0];
+    end else begin
+      act_valid = 1'b0;
+      act_data = noise;
+    end
+
+    // map-load words
+    map_from_queue = map_queue.size() > 0;
+    map_valid = map_from_queue;
+    map_data = map_from_queue ? map_queue[0] : noise[47:0];
+
+    // result stream
+    res_ready = !res_block && !stall_now(res_stall_percent, res_stall_left);
+  endfunction
+
+  initial begin
+    forever begin
+      @(clk_sample);
+      sample_edge();
+      @(negedge clk);
+      cycle_count++;
+      check_outputs();
+      drive_streams();
+      cycle_done_time = $realtime;
+      -> cycle_done;
+    end
+  end
+
+  // RING DRIVER
+  initial begin
+    forever begin
+      @(ring_sample);
+      if (!ring_rst_n)
+        ring_reset_edges = 0;
+      else if (ring_reset_edges < 3)
+        ring_reset_edges++;
+      @(negedge ring_clk);
+      ring_cycle_count++;
+      if (checks_on && ring_reset_edges < 2 && !ring_busy)
+        fail("ring_busy low during a ring reset");
+      if (checks_on && ring_reset_edges == 2 && ring_busy)
+        fail("ring_busy still high in the first ring cycle after the reset's release");
+      if (!ring_shift)
+        ring_sdi = random_bit();
+      ring_done_time = $realtime;
+      -> ring_done;
+    end
+  end
+
+  // CORE HELPERS
+  // Core inputs change only on a falling clk edge after the driver has run.
+  task automatic align_core();
+    if ($realtime != cycle_done_time)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  // Returns on the falling edge before the first rising edge at or after the given time.
+  task automatic wait_core_time(realtime target);
+    align_core();
+    while ($realtime + period / 2.0 < target - 0.001)
+      @(cycle_done);
+  endtask
+
+  task automatic wait_maps_sent(int limit);
+    int waited = 0;
+    while (map_queue.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("map-load words not taken within %0d cycles", limit));
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int waited = 0;
+    while (!map_ready || map_queue.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("map_ready did not return within %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_closed(int step_index, int limit);
+    int waited = 0;
+    while (steps_closed <= step_index) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("step %0d: %0d of 64 results after %0d cycles", step_index,
+                       got_count[step_index % SLOTS], limit));
+        steps_closed = step_index + 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_results(int slot, int count, int limit);
+    int waited = 0;
+    while (got_count[slot] < count) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d results after %0d cycles", got_count[slot], limit));
+        return;
+      end
+    end
+  endtask
+
+  // lag: cycles after the tick's edge by which map_ready must be low, or -1
+  task automatic tick_step(int lag, output int step_index);
+    align_core();
+    if (steps_opened - steps_closed >= SLOTS)
+      fail("bench expects too many steps at once");
+    step_index = steps_opened;
+    tick_edge[step_index % SLOTS] = cycle_count + 1;
+    steps_opened++;
+    step_tick = 1'b1;
+    if (lag >= 0)
+      tick_check_edge = cycle_count + 1 + lag;
+  endtask
+
+  task automatic overrun_tick();
+    align_core();
+    step_tick = 1'b1;
+    overruns_since_reset++;
+  endtask
+
+  function automatic void push_act_step(int step);
+    for (int i = 0; i < 64; i++)
+      act_queue.push_back(act_memory[64*step + i]);
+  endfunction
+
+  function automatic void push_load(bit state_only, bit skip_first_state);
+    bit skipped = 1'b0;
+    for (int i = 1; i <= load_count; i++) begin
+      logic [47:0] word = load_memory[i];
+      bit is_state = word[47:40] == 8'h20 || word[47:40] == 8'h21;
+      if (state_only && !is_state)
+        continue;
+      if (skip_first_state && is_state && !skipped) begin
+        skipped = 1'b1;
+        continue;
+      end
+      map_queue.push_back(word);
+    end
+  endfunction
+
+  function automatic logic [47:0] first_state_word();
+    for (int i = 1; i <= load_count; i++)
+      if (load_memory[i][47:40] == 8'h20 || load_memory[i][47:40] == 8'h21)
+        return load_memory[i];
+    return '0;
+  endfunction
+
+  task automatic load_all();
+    push_load(1'b0, 1'b0);
+    wait_maps_sent(4 * LOAD_WORDS);
+  endtask
+
+  task automatic reload_state();
+    push_load(1'b1, 1'b0);
+    wait_maps_sent(2000);
+  endtask
+
+  function automatic void clear_streams();
+    act_queue.delete();
+    map_queue.delete();
+    act_valid = 1'b0;
+    map_valid = 1'b0;
+    map_from_queue = 1'b0;
+  endfunction
+
+  // Drives one word outside the queue, so the test picks its edge.
+  task automatic offer_map_now(logic [47:0] word);
+    align_core();
+    map_valid = 1'b1;
+    map_data = word;
+    map_from_queue = 1'b0;
+  endtask
+
+  function automatic void forget_core_state();
+    steps_closed = steps_opened;
+    steps_since_reset = 0;
+    overruns_since_reset = 0;
+    capped_since_reset = 0;
+    tick_check_edge = -1;
+  endfunction
+
+  // Called on a falling clk edge. Returns on the falling edge before the
+  // first edge at which an access may be made. Actuator words of act_step,
+  // if any, are offered from inside the reset, since it empties the FIFO.
+  task automatic core_reset_pulse(int cycles, bit tick_inside, int act_step);
+    align_core();
+    rst_n = 1'b0;
+    core_reset_edges = 0;
+    forget_core_state();
+    act_queue.delete();
+    act_valid = 1'b0;
+    for (int i = 0; i < cycles; i++) begin
+      @(cycle_done);
+      if (i == 0) begin
+        if (tick_inside)
+          step_tick = 1'b1;
+        if (act_step >= 0)
+          push_act_step(act_step);
+      end
+    end
+    rst_n = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // Runs one step of the case with exact results.
+  task automatic run_case_step(int step);
+    int slot;
+    int step_index;
+    slot = prepare_step();
+    expect_case_step(slot, 0, step);
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+  endtask
+
+  // RING HELPERS
+  // Ring inputs change only on a falling ring_clk edge.
+  task automatic align_ring();
+    if ($realtime != ring_done_time)
+      @(ring_done);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(ring_done);
+  endtask
+
+  task automatic wait_ring_time(realtime target);
+    align_ring();
+    while ($realtime + RING_PERIOD / 2.0 < target - 0.001)
+      @(ring_done);
+  endtask
+
+  task automatic wait_ring_quiet(int limit);
+    int waited = 0;
+    align_ring();
+    while (ring_busy) begin
+      @(ring_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ring_busy high for %0d ring cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Shifts count bits of value in, bit 0 first, and returns the bits that left.
+  task automatic ring_shift_word(logic [135:0] value, int count, output logic [135:0] leaving);
+    align_ring();
+    leaving = '0;
+    for (int i = 0; i < count; i++) begin
+      if (ring_busy)
+        fail("ring_busy high during a shift");
+      leaving[i] = ring_sdo;
+      ring_sdi = value[i];
+      ring_shift = 1'b1;
+      @(ring_done);
+    end
+    ring_shift = 1'b0;
+  endtask
+
+  realtime request_edge_time = 0.0;
+
+  task automatic ring_request(bit capture);
+    wait_ring_quiet(400);
+    if (capture)
+      ring_capture = 1'b1;
+    else
+      ring_update = 1'b1;
+    request_edge_time = $realtime + RING_PERIOD / 2.0;
+    @(ring_done);
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    if (!ring_busy)
+      fail("ring_busy did not rise on the request's edge");
+    wait_ring_quiet(400);
+  endtask
+
+  task automatic apply_config(logic [135:0] value);
+    logic [135:0] leaving;
+    ring_shift_word(value, RING_BITS, leaving);
+    ring_request(1'b0);
+  endtask
+
+  function automatic logic [135:0] status_word(int steps, int overruns, int capped, bit bist_done);
+    logic [135:0] value;
+    value = '0;
+    value[0] = 1'b1;
+    value[23:8] = 16'(steps);
+    value[39:24] = 16'(overruns);
+    value[55:40] = 16'(capped);
+    value[56] = bist_done;
+    return value;
+  endfunction
+
+  function automatic logic [135:0] low_mask(int count);
+    logic [135:0] mask;
+    mask = '0;
+    for (int i = 0; i < count; i++)
+      mask[i] = 1'b1;
+    return mask;
+  endfunction
+
+  // Captures the status, shifts out count bits while fill goes in, and compares.
+  task automatic check_capture(int count, logic [135:0] fill, bit bist_done, string label);
+    logic [135:0] leaving;
+    logic [135:0] expected;
+    ring_request(1'b1);
+    expected = status_word(steps_since_reset, overruns_since_reset, capped_since_reset, bist_done);
+    ring_shift_word(fill, count, leaving);
+    if ((leaving & low_mask(count)) != (expected & low_mask(count)))
+      fail($sformatf("%s capture read %h, expected %h", label, leaving & low_mask(count), expected & low_mask(count)));
+  endtask
+
+  // Called on a falling ring edge. Returns on the falling edge before the
+  // first ring edge at which an access may be made.
+  task automatic ring_reset_pulse(int cycles);
+    align_ring();
+    ring_rst_n = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    wait_ring_cycles(cycles);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(2);
+  endtask
+
+  // START-UP
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(3);
+    checks_on = 1'b1;
+    wait_ring_cycles(4);
+    ring_rst_n = 1'b1;
+    @(cycle_done);
+    rst_n = 1'b1;
+    fork
+      wait_ring_cycles(2);
+      wait_cycles(2);
+    join
+    forget_core_state();
+  endtask
+
+  task automatic start_case(string name);
+    read_case(name);
+    start_up();
+    fork
+      apply_config(case_config);
+      load_all();
+    join
+  endtask
+
+  // WORKLOAD
+  int schedule_last_slot [0:63];
+
+  // Issue slots of every pass with recirculations ahead of new instances and a
+  // loop of LOOP_SLOTS. Returns 0 when the fewest credits allowed could stall it.
+  function automatic bit predict_schedule(int slot);
+    int due [0:2047];
+    int passes_left [0:63];
+    bit done [0:63];
+    int next_new = 0;
+    int completed = 0;
+    int issued_new = 0;
+    int returned;
+    int instance_number;
+    bit fits = 1'b1;
+
+    for (int i = 0; i < 2048; i++)
+      due[i] = -1;
+    for (int i = 0; i < 64; i++)
+      done[i] = 1'b0;
+    for (int s = 0; s < 2048 - LOOP_SLOTS && completed < 64; s++) begin
+      instance_number = due[s];
+      if (instance_number < 0 && next_new < 64) begin
+        instance_number = next_new;
+        passes_left[instance_number] = int'(expect_word[slot][0][instance_number][57:54]);
+        next_new++;
+        returned = 0;
+        for (int i = 0; i < 64; i++)
+          if (done[i] && schedule_last_slot[i] + LOOP_SLOTS + 1 <= s)
+            returned++;
+        if (issued_new - returned >= SETTLED_CREDITS)
+          fits = 1'b0;
+        issued_new++;
+      end
+      if (instance_number >= 0) begin
+        passes_left[instance_number]--;
+        if (passes_left[instance_number] > 0) begin
+          due[s + LOOP_SLOTS] = instance_number;
+        end else begin
+          schedule_last_slot[instance_number] = s;
+          done[instance_number] = 1'b1;
+          completed++;
+        end
+      end
+    end
+    return fits;
+  endfunction
+
+  task automatic test_workload();
+    int slot;
+    int step_index;
+    int latency = 0;
+    int step_cycles = 0;
+    int surge_cycles = 0;
+    int surge_recirculations = 0;
+    realtime peak_from = 0.0;
+    realtime peak_to = 0.0;
+    int cycles;
+    int recirculations;
+
+    start_case("workload");
+    if (step_count < 2)
+      fail("workload case needs a settled step and a surge step");
+    for (int step = 0; step < step_count; step++)
+      push_act_step(step);
+    wait_cycles(8);
+
+    for (int step = 0; step < step_count; step++) begin
+      slot = prepare_step();
+      expect_case_step(slot, 0, step);
+      tick_step(0, step_index);
+      wait_closed(step_index, 20000);
+
+      recirculations = 0;
+      for (int i = 0; i < 64; i++)
+        recirculations += int'(got_word[slot][i][57:54]) - 1;
+
+      if (step == 0) begin
+        // settled step: one result a slot in instance order
+        latency = int'(first_edge[slot] - tick_edge[slot]);
+        step_cycles = int'(last_edge[slot] - tick_edge[slot]) - latency + 2;
+        if (recirculations != 0)
+          fail($sformatf("settled step has %0d recirculations", recirculations));
+        for (int i = 0; i < 64; i++)
+          if (got_edge[slot][i] != first_edge[slot] + 2 * i)
+            fail($sformatf("settled step: instance %0d presented %0d cycles after the first result, expected %0d",
+                           i, got_edge[slot][i] - first_edge[slot], 2 * i));
+      end else begin
+        // surge step: every pass in its slot
+        cycles = int'(last_edge[slot] - tick_edge[slot]) - latency + 2;
+        if (recirculations < 64)
+          fail($sformatf("surge step %0d has only %0d recirculations", step, recirculations));
+        if (predict_schedule(slot)) begin
+          for (int i = 0; i < 64; i++)
+            if (got_edge[slot][i] != tick_edge[slot] + latency + 2 * schedule_last_slot[i])
+              fail($sformatf("surge step %0d: instance %0d result at tick + %0d, expected tick + %0d (last pass in slot %0d)",
+                             step, i, got_edge[slot][i] - tick_edge[slot], latency + 2 * schedule_last_slot[i],
+                             schedule_last_slot[i]));
+        end else begin
+          $display("NOTE surge step %0d could meet a credit limit, slot timing checked only from below", step);
+          for (int i = 0; i < 64; i++)
+            if (got_edge[slot][i] < tick_edge[slot] + latency + 2 * schedule_last_slot[i])
+              fail($sformatf("surge step %0d: instance %0d result earlier than its last pass allows", step, i));
+        end
+        if (cycles > surge_cycles) begin
+          surge_cycles = cycles;
+          surge_recirculations = recirculations;
+          peak_from = first_time[slot];
+          // The last issue is taken as the last result less the settled latency.
+          peak_to = last_time[slot] - latency * period;
+        end
+      end
+      wait_idle(2000);
+    end
+
+    $display("FIGURE step_latency %0d", latency);
+    $display("FIGURE step_cycles %0d", step_cycles);
+    $display("FIGURE surge_cycles %0d", surge_cycles);
+    $display("FIGURE surge_recirculations %0d", surge_recirculations);
+    $display("FIGURE peak_from_ns %0d", int'(peak_from));
+    $display("FIGURE peak_to_ns %0d", int'(peak_to));
+    if (step_cycles > 128)
+      fail($sformatf("settled step takes %0d cycles, more than 128", step_cycles));
+
+    check_capture(RING_BITS, case_config, 1'b0, "workload");
+  endtask
+
+  // EDGES AND CAP
+  task automatic test_edges();
+    start_case("edges");
+    for (int step = 0; step < step_count; step++)
+      push_act_step(step);
+    for (int step = 0; step < step_count; step++)
+      run_case_step(step);
+    check_capture(RING_BITS, case_config, 1'b0, "edges");
+  endtask
+
+  // A second case loaded after a step rewrites every table between steps.
+  task automatic test_cap();
+    start_case("traffic");
+    push_act_step(0);
+    run_case_step(0);
+
+    read_case("cap");
+    fork
+      apply_config(case_config);
+      load_all();
+    join
+    for (int step = 0; step < step_count; step++)
+      push_act_step(step);
+    for (int step = 0; step < step_count; step++)
+      run_case_step(step);
+    check_capture(RING_BITS, case_config, 1'b0, "cap");
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    int step_index = 0;
+    int slot;
+    int waited;
+    bit ticked;
+
+    start_case("traffic");
+    act_stall_percent = 25;
+    res_stall_percent = 30;
+    stall_burst = 24;
+    for (int step = 0; step < step_count; step++)
+      push_act_step(step);
+
+    slot = prepare_step();
+    expect_case_step(slot, 0, 0);
+    tick_step(0, step_index);
+    for (int step = 0; step < step_count; step++) begin
+      // results held back across the step's end, next tick while they wait
+      wait_results(step % SLOTS, 48 + random_below(12), 20000);
+      res_block = 1'b1;
+      waited = 0;
+      while (!map_ready && waited < 200) begin
+        @(cycle_done);
+        waited++;
+      end
+      ticked = 1'b0;
+      if (map_ready && step + 1 < step_count) begin
+        wait_cycles(random_below(4));
+        slot = prepare_step();
+        expect_case_step(slot, 0, step + 1);
+        tick_step(0, step_index);
+        ticked = 1'b1;
+      end
+      wait_cycles(20 + random_below(100));
+      res_block = 1'b0;
+      if (!ticked && step + 1 < step_count) begin
+        wait_idle(20000);
+        wait_cycles(random_below(4));
+        slot = prepare_step();
+        expect_case_step(slot, 0, step + 1);
+        tick_step(0, step_index);
+      end
+    end
+    wait_closed(step_index, 40000);
+    wait_idle(2000);
+    act_stall_percent = 0;
+    res_stall_percent = 0;
+    check_capture(STATUS_BITS, '0, 1'b0, "backpressure");
+  endtask
+
+  // OVERRUN
+  task automatic test_overrun();
+    int slot;
+    int step_index;
+    logic [47:0] word;
+
+    start_case("traffic");
+    if (step_count < 3)
+      fail("traffic case needs three steps");
+
+    // state word of instance 0 written in the tick's cycle
+    word = first_state_word();
+    map_queue.push_back({word[47:32], word[31:0] ^ 32'h4000_4000});
+    wait_maps_sent(100);
+    push_act_step(0);
+    push_act_step(1);
+    push_act_step(2);
+    wait_cycles(4);
+    while (!map_ready)
+      @(cycle_done);
+    slot = prepare_step();
+    expect_case_step(slot, 0, 0);
+    offer_map_now(word);
+    tick_step(0, step_index);
+    @(cycle_done);
+    if (last_map_edge != last_tick_edge)
+      fail("map write was not taken on the tick's edge");
+
+    // ticks while the step runs
+    overrun_tick();
+    wait_results(slot, 20, 2000);
+    overrun_tick();
+    wait_results(slot, 40, 2000);
+    overrun_tick();
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    // speed and boost of instance 0 written the cycle before the tick
+    word = {8'h21, 8'h00, res_memory[0][47:16]};
+    map_queue.push_back({word[47:32], word[31:0] ^ 32'h4000_4000});
+    wait_maps_sent(100);
+    while (!map_ready)
+      @(cycle_done);
+    offer_map_now(word);
+    @(cycle_done);
+    if (last_map_edge != cycle_count)
+      fail("map write was not taken on the edge before the tick");
+    slot = prepare_step();
+    expect_case_step(slot, 0, 1);
+    tick_step(0, step_index);
+    wait_results(slot, 30, 2000);
+    overrun_tick();
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    // the same word in the tick's cycle
+    word = {8'h21, 8'h00, res_memory[64][47:16]};
+    map_queue.push_back({word[47:32], word[31:0] ^ 32'h0800_0800});
+    wait_maps_sent(100);
+    while (!map_ready)
+      @(cycle_done);
+    slot = prepare_step();
+    expect_case_step(slot, 0, 2);
+    offer_map_now(word);
+    tick_step(0, step_index);
+    @(cycle_done);
+    if (last_map_edge != last_tick_edge)
+      fail("map write was not taken on the tick's edge");
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    // dropped ticks start nothing
+    wait_cycles(200);
+    check_capture(RING_BITS, case_config, 1'b0, "overrun");
+  endtask
+
+  // BIST
+  task automatic test_bist();
+    int slot;
+    int step_index;
+    logic [135:0] with_bist;
+    int bist_cycles = 0;
+
+    start_case("traffic");
+    with_bist = case_config;
+    with_bist[132] = 1'b1;
+    check_capture(RING_BITS, with_bist, 1'b0, "before BIST");
+
+    // update with bist_run while a step runs
+    push_act_step(0);
+    slot = prepare_step();
+    expect_case_step(slot, 0, 0);
+    tick_step(0, step_index);
+    wait_results(slot, 4, 2000);
+    fork
+      ring_request(1'b0);
+      wait_closed(step_index, 20000);
+    join
+
+    // BIST runs, with words offered on both streams
+    push_act_step(0);
+    map_queue.push_back({8'h3f, 8'h00, 32'h0});
+    wait_cycles(50);
+    bist_cycles = 50;
+    if (map_ready)
+      fail("map_ready high after a step ended with BIST staged");
+    while (!map_ready) begin
+      if (act_ready)
+        fail("act_ready high during BIST");
+      if (bist_cycles == 100 || bist_cycles == 1000 || bist_cycles == 2000)
+        overrun_tick();
+      @(cycle_done);
+      bist_cycles++;
+      if (bist_cycles > 60000) begin
+        fail("BIST did not finish");
+        break;
+      end
+    end
+    // March C- makes ten accesses to each of 256 words; the margin covers the step's tail.
+    if (bist_cycles < 2500)
+      fail($sformatf("BIST ended %0d cycles after the step, too soon for March C- on 256 words", bist_cycles));
+    wait_maps_sent(100);
+
+    // cleared memories
+    slot = prepare_step();
+    expect_cleared_memories(slot);
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    check_capture(RING_BITS, case_config, 1'b1, "after BIST");
+
+    // reload and run
+    ring_request(1'b0);
+    load_all();
+    push_act_step(0);
+    run_case_step(0);
+  endtask
+
+  // RING UPDATES AROUND STEP BOUNDARIES
+  // One configuration's step 0 from the loaded state, under two candidates.
+  task automatic run_config_step(int old_id, int new_id, int required, int lag, output int step_index);
+    int slot;
+    slot = prepare_step();
+    expect_config(slot, 0, old_id);
+    if (new_id != old_id)
+      expect_config(slot, 1, new_id);
+    expect_required[slot] = required;
+    tick_step(lag, step_index);
+  endtask
+
+  function automatic int matched_config(int step_index, int old_id, int new_id);
+    int slot;
+    slot = step_index % SLOTS;
+    if (expect_consistent[slot][0])
+      return old_id;
+    if (expect_alternatives[slot] > 1 && expect_consistent[slot][1])
+      return new_id;
+    return -1;
+  endfunction
+
+  task automatic check_configs_distinct();
+    if (!configs_differ(CONFIG_A, CONFIG_B) || !configs_differ(CONFIG_B, CONFIG_Z) ||
+        !configs_differ(CONFIG_A, CONFIG_Z))
+      fail("traffic case gives the same step 0 under two bench configurations");
+  endtask
+
+  task automatic test_ring();
+    int step_index;
+    int current_id = CONFIG_A;
+    int next_id;
+    int step_length;
+    int offsets [$];
+    int offset;
+    int required;
+    realtime update_time;
+    logic [135:0] leaving;
+
+    start_case("traffic");
+    check_configs_distinct();
+
+    // step length from tick to map_ready
+    push_act_step(0);
+    run_config_step(CONFIG_A, CONFIG_A, 0, 0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    step_length = int'(cycle_count - tick_edge[step_index % SLOTS]);
+
+    // offsets of the tick from the update's ring edge, in clk cycles
+    for (int k = -5; k <= 5; k++)
+      offsets.push_back(8 + k - step_length);
+    for (int k = -2; k <= 12; k++)
+      offsets.push_back(k);
+    offsets.push_back(30);
+
+    foreach (offsets[index]) begin
+      offset = offsets[index];
+      next_id = (current_id + 1) % 3;
+      update_time = RING_START + RING_PERIOD * $ceil(($realtime + 7000.0 - RING_START) / RING_PERIOD);
+      required = offset <= -3 ? 0 : (offset >= 30 ? 1 : -1);
+      fork
+        begin
+          ring_shift_word(config_value(next_id), RING_BITS, leaving);
+          if (leaving != config_value(current_id))
+            fail("ring shifted out a value other than the last one shifted in");
+          wait_ring_time(update_time);
+          ring_request(1'b0);
+        end
+        begin
+          wait_core_time(update_time + (offset - 320) * period);
+          reload_state();
+          push_act_step(0);
+          wait_core_time(update_time + offset * period);
+          if (map_queue.size() > 0)
+            fail("bench could not reload the state before the tick");
+          run_config_step(current_id, next_id, required, required == 0 ? 0 : 1, step_index);
+          wait_closed(step_index, 20000);
+          wait_idle(2000);
+        end
+      join
+      current_id = next_id;
+    end
+
+    // capture, update and shift on one edge: only the capture acts
+    next_id = (current_id + 1) % 3;
+    ring_shift_word(config_value(next_id), RING_BITS, leaving);
+    ring_capture = 1'b1;
+    ring_update = 1'b1;
+    ring_shift = 1'b1;
+    ring_sdi = 1'b1;
+    @(ring_done);
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    if (!ring_busy)
+      fail("ring_busy did not rise on a capture");
+    wait_ring_quiet(400);
+    ring_shift_word(config_value(next_id), RING_BITS, leaving);
+    if (leaving != status_word(steps_since_reset, overruns_since_reset, capped_since_reset, 1'b0))
+      fail($sformatf("capture with update and shift read %h", leaving));
+
+    reload_state();
+    push_act_step(0);
+    run_config_step(current_id, current_id, 0, 0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    ring_request(1'b0);
+    reload_state();
+    push_act_step(0);
+    run_config_step(next_id, next_id, 0, 0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    check_capture(STATUS_BITS, '0, 1'b0, "ring");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    int slot;
+    int step_index;
+    logic [135:0] ignored;
+    logic [135:0] leaving;
+    logic [135:0] expected;
+    bit valid_seen;
+    bit same;
+    int pre_steps;
+    int pre_overruns;
+    int pre_capped;
+    int offsets [$];
+    int offset;
+    realtime capture_time;
+
+    start_case("traffic");
+    if (step_count < 3)
+      fail("traffic case needs three steps");
+    push_act_step(0);
+    push_act_step(1);
+    push_act_step(2);
+    run_case_step(0);
+    run_case_step(1);
+
+    // mid-traffic reset with a map word offered throughout
+    slot = prepare_step();
+    expect_case_step(slot, 0, 2);
+    tick_step(0, step_index);
+    wait_results(slot, 20, 2000);
+    map_queue.push_back(first_state_word());
+    core_reset_pulse(3, 1'b1, 0);
+    push_load(1'b1, 1'b1);
+    wait_maps_sent(2000);
+
+    // hold rank at its defaults
+    slot = prepare_step();
+    expect_cap[slot] = 4;
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    record_step(slot);
+
+    fork
+      apply_config(default_config());
+      reload_state();
+    join
+    push_act_step(0);
+    slot = prepare_step();
+    expect_recorded(slot);
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    same = 1'b1;
+    for (int i = 0; i < 64; i++)
+      if (record_word[i] != res_memory[i])
+        same = 1'b0;
+    if (case_config[111:0] == default_config()[111:0] && case_config[131:128] == default_config()[131:128]) begin
+      if (!same)
+        fail("step on the reset configuration differs from the case's step with the same fields");
+    end else if ({case_config[15:0], case_config[111:32]} != {default_config()[15:0], default_config()[111:32]} && same) begin
+      fail("step after a core reset still runs on the case's configuration");
+    end
+
+    // case configuration again
+    fork
+      apply_config(case_config);
+      reload_state();
+    join
+    push_act_step(0);
+    run_case_step(0);
+
+    // idle reset with a tick in the first cycle after release
+    core_reset_pulse(3, 1'b0, 0);
+    slot = prepare_step();
+    expect_recorded(slot);
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    check_capture(RING_BITS, '0, 1'b0, "after core reset");
+
+    // both banks hold the loaded speed, boost and pi
+    reload_state();
+    ring_request(1'b0);
+    push_act_step(0);
+    run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    // reset at each cycle of a capture
+    for (int k = -3; k <= 30; k++)
+      offsets.push_back(k);
+    offsets.push_back(40);
+    foreach (offsets[index]) begin
+      offset = offsets[index];
+      ring_request(1'b0);
+      push_act_step(0);
+      run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
+      wait_results(step_index % SLOTS, 30, 2000);
+      overrun_tick();
+      wait_closed(step_index, 20000);
+      wait_idle(2000);
+      pre_steps = steps_since_reset;
+      pre_overruns = overruns_since_reset;
+      pre_capped = capped_since_reset;
+
+      wait_ring_cycles(1);
+      capture_time = $realtime + 1.5 * RING_PERIOD;
+      fork
+        begin
+          wait_ring_time(capture_time);
+          ring_request(1'b1);
+        end
+        begin
+          wait_core_time(capture_time + offset * period);
+          core_reset_pulse(3, 1'b0, -1);
+        end
+      join
+      ring_shift_word('0, STATUS_BITS, leaving);
+      leaving &= low_mask(STATUS_BITS);
+      if (leaving[0]) begin
+        expected = status_word(pre_steps, pre_overruns, pre_capped, 1'b0) & low_mask(STATUS_BITS);
+        if (leaving != expected && leaving != 136'h1)
+          fail($sformatf("capture with a core reset %0d cycles after it read %h, expected %h or 1",
+                         offset, leaving, expected));
+      end
+      if (offset == 40 && leaving != (status_word(pre_steps, pre_overruns, pre_capped, 1'b0) & low_mask(STATUS_BITS)))
+        fail($sformatf("capture finished before a core reset read %h", leaving));
+    end
+  endtask
+
+  // RING RESET
+  int allowed_old = CONFIG_A;
+  int allowed_new = CONFIG_A;
+  bit traffic_run = 1'b0;
+  bit traffic_pause = 1'b0;
+  bit traffic_paused = 1'b0;
+  int traffic_last_match = CONFIG_A;
+  bit traffic_new_seen = 1'b0;
+
+  // Repeats step 0 from the loaded state and checks it against the
+  // configurations that the ring side allows at its tick.
+  task automatic traffic_loop();
+    int step_index;
+    int old_id;
+    int new_id;
+    int used;
+    while (traffic_run) begin
+      if (traffic_pause) begin
+        traffic_paused = 1'b1;
+        @(cycle_done);
+        continue;
+      end
+      traffic_paused = 1'b0;
+      reload_state();
+      push_act_step(0);
+      old_id = allowed_old;
+      new_id = allowed_new;
+      run_config_step(old_id, new_id, -1, 0, step_index);
+      wait_closed(step_index, 20000);
+      wait_idle(2000);
+      used = matched_config(step_index, old_id, new_id);
+      if (used == new_id && new_id != old_id)
+        traffic_new_seen = 1'b1;
+      if (used == old_id && new_id != old_id && traffic_new_seen)
+        fail("configuration went back to its earlier value");
+      traffic_last_match = used;
+    end
+    traffic_paused = 1'b1;
+  endtask
+
+  task automatic allow_change(int old_id, int new_id);
+    allowed_old = old_id;
+    allowed_new = new_id;
+    traffic_new_seen = 1'b0;
+  endtask
+
+  // Two steps finished after the handshake settled show the hold rank.
+  task automatic settle(output int used);
+    int from_step;
+    from_step = steps_closed;
+    while (steps_closed < from_step + 2)
+      @(ring_done);
+    used = traffic_last_match;
+    allowed_old = used;
+    allowed_new = used;
+  endtask
+
+  task automatic test_ring_reset();
+    int current_id = CONFIG_A;
+    int next_id;
+    int used;
+    realtime delays [$];
+    realtime delay;
+    realtime asserted_at;
+    logic [135:0] leaving;
+    logic [135:0] rank;
+
+    start_case("traffic");
+    check_configs_distinct();
+    allow_change(CONFIG_A, CONFIG_A);
+    traffic_run = 1'b1;
+    fork
+      traffic_loop();
+      begin
+        // reset in mid-shift, shift again at once
+        wait_ring_cycles(20);
+        ring_shift_word(config_value(CONFIG_B), 50, leaving);
+        ring_reset_pulse(3);
+        ring_shift_word(config_value(CONFIG_B), RING_BITS, leaving);
+        if (leaving != '0)
+          fail($sformatf("ring reset left %h in the shift rank", leaving));
+        allow_change(CONFIG_A, CONFIG_B);
+        ring_request(1'b0);
+        settle(used);
+        if (used != CONFIG_B)
+          fail("word shifted in right after a ring reset was not applied");
+        current_id = CONFIG_B;
+        rank = config_value(CONFIG_B);
+
+        // reset at points of an update handshake
+        delays = '{2.0, 9.5, 17.0, 24.5, 32.0, 39.5, 47.0, 62.0, 92.0, 160.0};
+        foreach (delays[index]) begin
+          delay = delays[index];
+          next_id = (current_id + 1) % 3;
+          ring_shift_word(config_value(next_id), RING_BITS, leaving);
+          if (leaving != rank)
+            fail($sformatf("shift rank held %h, expected %h", leaving, rank));
+          rank = '0;
+          allow_change(current_id, next_id);
+          ring_update = 1'b1;
+          asserted_at = $realtime + RING_PERIOD / 2.0 + delay;
+          fork
+            begin
+              #(RING_PERIOD / 2.0 + delay);
+              ring_rst_n = 1'b0;
+            end
+            begin
+              @(ring_done);
+              ring_update = 1'b0;
+            end
+          join
+          while (ring_rst_n || $realtime < asserted_at + 3.0 * RING_PERIOD)
+            @(ring_done);
+          ring_rst_n = 1'b1;
+          wait_ring_cycles(2);
+          settle(used);
+          if (used != current_id && used != next_id)
+            fail("ring reset during an update left neither configuration");
+          if (delay < period && used != current_id)
+            fail($sformatf("update cut %0.1f ns after its edge was applied", delay));
+          if (delay >= 150.0 && used != next_id)
+            fail($sformatf("update confirmed %0.1f ns before a ring reset was lost", delay));
+          current_id = used;
+        end
+
+        // reset during a capture, then a capture at once
+        traffic_pause = 1'b1;
+        while (!traffic_paused)
+          @(ring_done);
+        foreach (delays[index]) begin
+          if (index % 4 != 1)
+            continue;
+          delay = delays[index];
+          ring_capture = 1'b1;
+          fork
+            begin
+              #(RING_PERIOD / 2.0 + delay);
+              ring_rst_n = 1'b0;
+              asserted_at = $realtime;
+            end
+            begin
+              @(ring_done);
+              ring_capture = 1'b0;
+            end
+          join
+          while (ring_rst_n || $realtime < asserted_at + 3.0 * RING_PERIOD)
+            @(ring_done);
+          ring_rst_n = 1'b1;
+          wait_ring_cycles(2);
+          check_capture(STATUS_BITS, '0, 1'b0, "capture after a ring reset");
+        end
+        traffic_pause = 1'b0;
+        traffic_run = 1'b0;
+      end
+    join
+  endtask
+
+  // BOTH RESETS
+  function automatic logic [47:0] random_map_word();
+    logic [7:0] tables [0:15];
+    logic [31:0] address;
+    tables = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07,
+               8'h08, 8'h09, 8'h10, 8'h11, 8'h12, 8'h20, 8'h21, 8'h5a};
+    address = next_random();
+    return {tables[random_below(16)], address[7:0], next_random()};
+  endfunction
+
+  bit random_phase = 1'b0;
+
+  task automatic random_ring_activity();
+    int choice;
+    while (random_phase) begin
+      choice = random_below(100);
+      if (!ring_busy && ring_rst_n) begin
+        if (choice < 60) begin
+          ring_sdi = random_bit();
+          ring_shift = 1'b1;
+        end else if (choice < 63) begin
+          ring_update = 1'b1;
+        end else if (choice < 66) begin
+          ring_capture = 1'b1;
+        end
+      end
+      @(ring_done);
+      ring_shift = 1'b0;
+      ring_update = 1'b0;
+      ring_capture = 1'b0;
+    end
+  endtask
+
+  // Asserts both resets on a falling clk edge, each for its minimum length,
+  // and makes a state write and an update in the first cycle after each release.
+  task automatic both_resets_pulse();
+    realtime asserted_at;
+    logic [47:0] word;
+    align_core();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_edges = 0;
+    asserted_at = $realtime;
+    forget_core_state();
+    clear_streams();
+    word = first_state_word();
+    fork
+      begin
+        wait_cycles(3);
+        rst_n = 1'b1;
+        wait_cycles(2);
+        offer_map_now(word);
+        map_queue.push_back(word);
+        wait_maps_sent(100);
+      end
+      begin
+        @(ring_done);
+        while ($realtime < asserted_at + 3.0 * RING_PERIOD)
+          @(ring_done);
+        ring_rst_n = 1'b1;
+        wait_ring_cycles(2);
+        ring_request(1'b0);
+      end
+    join
+  endtask
+
+  task automatic test_both_resets();
+    int step_index;
+    int activity;
+    int offset;
+    realtime update_time;
+    logic [135:0] leaving;
+
+    read_case("traffic");
+    start_up();
+    check_configs_distinct();
+
+    // random traffic on every port, then both resets
+    activity = 150 + random_below(500);
+    free_results = 1'b1;
+    random_phase = 1'b1;
+    act_stall_percent = 30;
+    res_stall_percent = 30;
+    stall_burst = 8;
+    fork
+      random_ring_activity();
+      begin
+        repeat (activity) begin
+          if (act_queue.size() < 3)
+            act_queue.push_back({next_random(), next_random()});
+          if (map_queue.size() < 2 && random_below(3) == 0)
+            map_queue.push_back(random_map_word());
+          if (random_below(40) == 0)
+            step_tick = 1'b1;
+          @(cycle_done);
+        end
+        random_phase = 1'b0;
+        free_results = 1'b0;
+        both_resets_pulse();
+      end
+    join
+    act_stall_percent = 0;
+    res_stall_percent = 0;
+
+    // first accesses on both sides, then a full load
+    fork
+      apply_config(case_config);
+      load_all();
+    join
+    push_act_step(0);
+    run_case_step(0);
+
+    // both banks hold the loaded speed, boost and pi
+    fork
+      begin
+        ring_shift_word('0, RING_BITS, leaving);
+        if (leaving != case_config)
+          fail("ring shifted out a value other than the last one shifted in");
+        ring_request(1'b0);
+      end
+      reload_state();
+    join
+    push_act_step(0);
+    run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+
+    // both resets at each cycle of an update handshake
+    for (offset = -2; offset <= 30; offset++) begin
+      update_time = RING_START + RING_PERIOD * $ceil(($realtime + 100.0 - RING_START) / RING_PERIOD);
+      fork
+        begin
+          wait_ring_time(update_time);
+          ring_update = 1'b1;
+          @(ring_done);
+          ring_update = 1'b0;
+        end
+        begin
+          wait_core_time(update_time + offset * period);
+          both_resets_pulse();
+        end
+      join
+      push_act_step(0);
+      run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
+      wait_closed(step_index, 20000);
+      wait_idle(2000);
+    end
+
+    // normal operation
+    fork
+      apply_config(case_config);
+      reload_state();
+    join
+    push_act_step(0);
+    run_case_step(0);
+    check_capture(RING_BITS, '0, 1'b0, "after both resets");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    case (test_name)
+      "workload": test_workload();
+      "edges": test_edges();
+      "cap": test_cap();
+      "backpressure": test_backpressure();
+      "overrun": test_overrun();
+      "bist": test_bist();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    finish_run();
+  end
+
+endmodule
