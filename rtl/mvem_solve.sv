@@ -250,10 +250,18 @@ module mvem_solve (
   // Records an odd number of cycles apart would collide on the shared multipliers.
   assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && (valid[3] || valid[5])));
 
-  // A reset inside the eight cycles clears the record, so that window is not checked.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    out_valid == $past(in_valid, 8) ||
-    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) &&
-      $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)));
+  // The stage clock is gated, so $past would not see a reset that came while
+  // it was stopped. The check keeps its own record of inputs, cleared by reset.
+  logic [8:1] answer_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_due <= '0;
+    end else begin
+      answer_due <= {answer_due[7:1], in_valid};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid == answer_due[8]);
 
 endmodule
