@@ -198,46 +198,60 @@ module mvem_integ #(
       exhaust_pressure[1] <= state_word[31:16];
     end
     for (int j = 2; j <= SPEED_LAST; j++) begin
-      if (valid_at[2*j]) shaft_speed[j] <= shaft_speed[j-1];
+      if (valid_at[2*j]) begin
+        shaft_speed[j] <= shaft_speed[j-1];
+      end
     end
     for (int j = 2; j <= BOOST_LAST; j++) begin
-      if (valid_at[2*j]) boost_pressure[j] <= boost_pressure[j-1];
+      if (valid_at[2*j]) begin
+        boost_pressure[j] <= boost_pressure[j-1];
+      end
     end
     for (int j = 2; j <= EXHAUST_LAST; j++) begin
-      if (valid_at[2*j]) exhaust_pressure[j] <= exhaust_pressure[j-1];
+      if (valid_at[2*j]) begin
+        exhaust_pressure[j] <= exhaust_pressure[j-1];
+      end
     end
 
     if (valid_at[3]) begin
       inverse_boost[2] <= state_word[63:48];
     end
     for (int j = 3; j <= INVERSE_LAST; j++) begin
-      if (valid_at[2*j-1]) inverse_boost[j] <= inverse_boost[j-1];
+      if (valid_at[2*j-1]) begin
+        inverse_boost[j] <= inverse_boost[j-1];
+      end
     end
 
     if (valid_at[5]) begin
       throttle_factor[3] <= throttle_k;
     end
     for (int j = 4; j <= FACTOR_LAST; j++) begin
-      if (valid_at[2*j-1]) throttle_factor[j] <= throttle_factor[j-1];
+      if (valid_at[2*j-1]) begin
+        throttle_factor[j] <= throttle_factor[j-1];
+      end
     end
   end
 
   // P TABLE WORDS AND MAP RESULTS
-  // The P read data goes straight into its registers, since the macro's
-  // clock-to-output leaves no time for logic.
+  // Only the load enable stands between the P read data and its registers,
+  // since the macro's clock-to-output leaves no time for logic.
   always_ff @(posedge clk) begin
     if (valid_at[5]) begin
       compressor_exponent[3] <= ptab_data[31:16];
     end
     for (int j = 4; j <= COMPRESSOR_EXPONENT_LAST; j++) begin
-      if (valid_at[2*j-1]) compressor_exponent[j] <= compressor_exponent[j-1];
+      if (valid_at[2*j-1]) begin
+        compressor_exponent[j] <= compressor_exponent[j-1];
+      end
     end
 
     if (valid_at[6]) begin
       turbine_exponent[3] <= ptab_data[15:0];
     end
     for (int j = 4; j <= TURBINE_EXPONENT_LAST; j++) begin
-      if (valid_at[2*j]) turbine_exponent[j] <= turbine_exponent[j-1];
+      if (valid_at[2*j]) begin
+        turbine_exponent[j] <= turbine_exponent[j-1];
+      end
     end
 
     if (valid_at[13]) begin
@@ -263,14 +277,18 @@ module mvem_integ #(
       compressor_flow[COMPRESSOR_FLOW_FIRST] <= scaled_flow;
     end
     for (int j = COMPRESSOR_FLOW_FIRST + 1; j <= RECORD_LAST; j++) begin
-      if (valid_at[2*j]) compressor_flow[j] <= compressor_flow[j-1];
+      if (valid_at[2*j]) begin
+        compressor_flow[j] <= compressor_flow[j-1];
+      end
     end
 
     if (valid_at[16]) begin
       turbine_flow[TURBINE_FLOW_FIRST] <= engine_product[31:16];
     end
     for (int j = TURBINE_FLOW_FIRST + 1; j <= RECORD_LAST; j++) begin
-      if (valid_at[2*j]) turbine_flow[j] <= turbine_flow[j-1];
+      if (valid_at[2*j]) begin
+        turbine_flow[j] <= turbine_flow[j-1];
+      end
     end
   end
 
@@ -365,7 +383,9 @@ module mvem_integ #(
       new_shaft_speed[NEW_SPEED_FIRST] <= shaft_saturated;
     end
     for (int j = NEW_SPEED_FIRST + 1; j <= NEW_SPEED_LAST; j++) begin
-      if (valid_at[2*j]) new_shaft_speed[j] <= new_shaft_speed[j-1];
+      if (valid_at[2*j]) begin
+        new_shaft_speed[j] <= new_shaft_speed[j-1];
+      end
     end
   end
 
@@ -423,7 +443,9 @@ module mvem_integ #(
       throttle_flow[THROTTLE_FLOW_FIRST] <= boost_product[31:16];
     end
     for (int j = THROTTLE_FLOW_FIRST + 1; j <= RECORD_LAST; j++) begin
-      if (valid_at[2*j]) throttle_flow[j] <= throttle_flow[j-1];
+      if (valid_at[2*j]) begin
+        throttle_flow[j] <= throttle_flow[j-1];
+      end
     end
   end
 
@@ -445,7 +467,9 @@ module mvem_integ #(
       new_boost_pressure[NEW_BOOST_FIRST] <= boost_saturated;
     end
     for (int j = NEW_BOOST_FIRST + 1; j <= NEW_BOOST_LAST; j++) begin
-      if (valid_at[2*j-1]) new_boost_pressure[j] <= new_boost_pressure[j-1];
+      if (valid_at[2*j-1]) begin
+        new_boost_pressure[j] <= new_boost_pressure[j-1];
+      end
     end
   end
 

@@ -33,13 +33,13 @@ module mvem_interp (
   output logic        busy
 );
 
-  function automatic logic [15:0] saturate(input logic signed [21:0] value);
-    if (value < 0)
+  function automatic logic [15:0] saturate(input logic signed [21:0] sum);
+    if (sum < 0)
       return 16'd0;
-    else if (value > 22'sd65535)
+    else if (sum > 22'sd65535)
       return 16'hffff;
     else
-      return value[15:0];
+      return sum[15:0];
   endfunction
 
   // VALID PIPELINE
@@ -64,6 +64,8 @@ module mvem_interp (
   end
 
   assign busy = |compressor_stage | |turbine_stage | comp_valid | turb_valid;
+
+  map_alternation: assert property (@(posedge clk) disable iff (!rst_n) !(cmap_read && tmap_read));
 
   // FRACTIONS AND PARITIES
 
@@ -189,8 +191,8 @@ module mvem_interp (
       far_low <= far_low_full[23:7];
     end
 
-    assign near_sum = signed'({6'd0, near_origin8, 3'd0}) + near_high + near_low;
-    assign far_sum = signed'({6'd0, far_origin8, 3'd0}) + far_high + far_low;
+    assign near_sum = signed'({6'd0, near_origin8, 3'd0}) + near_high + 25'(near_low);
+    assign far_sum = signed'({6'd0, far_origin8, 3'd0}) + far_high + 25'(far_low);
 
     always_ff @(posedge clk) begin
       near_line <= saturate(22'(near_sum >>> 3));
@@ -212,7 +214,7 @@ module mvem_interp (
       rise_low <= rise_low_full[23:7];
     end
 
-    assign rise_sum = signed'({6'd0, near_line11, 3'd0}) + rise_high + rise_low;
+    assign rise_sum = signed'({6'd0, near_line11, 3'd0}) + rise_high + 25'(rise_low);
 
     always_ff @(posedge clk) begin
       value[field] <= saturate(22'(rise_sum >>> 3));

@@ -74,6 +74,9 @@ module mvem_mapidx (
 
   assign busy = |valid | cmap_read | sc_read | tmap_read | ptab_read | solve_valid;
 
+  // The shared multipliers need issues at least two cycles apart.
+  issue_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && valid[1]));
+
   // ISSUE CAPTURE
 
   logic        first_pass1;
@@ -204,8 +207,8 @@ module mvem_mapidx (
   logic [4:0]  speed_cell;
   logic [16:0] speed_rest;
   logic [15:0] speed_fraction;
-  logic [3:0]  speed_row_even;    // row of the even point of the cell
-  logic [3:0]  speed_row_odd;
+  logic [3:0]  speed_row_even;    // i div 2 in banks 0 and 1
+  logic [3:0]  speed_row_odd;     // i div 2 in banks 2 and 3
 
   assign corrected_speed = speed_product[16] ? 16'hffff : speed_product[15:0];
   assign speed_coarse = corrected_speed[15:10];
@@ -228,8 +231,8 @@ module mvem_mapidx (
   logic [15:0]        ratio_fraction;
   logic signed [11:0] exponent_coarse;
   logic [7:0]         exponent_address;
-  logic [3:0]         ratio_column_even;
-  logic [3:0]         ratio_column_odd;
+  logic [3:0]         ratio_column_even;    // j div 2 in banks 0 and 2
+  logic [3:0]         ratio_column_odd;     // j div 2 in banks 1 and 3
 
   assign pressure_ratio = (ratio_product[17:16] != 2'b00) ? 16'hffff : ratio_product[15:0];
   assign ratio_offset = signed'({2'b00, pressure_ratio}) - 18'sd4096;

@@ -85,7 +85,6 @@ module mvem_tb;
   event ring_done;
 
   longint cycle_count = 0;                  // rising clk edges so far
-  longint ring_cycle_count = 0;
   realtime cycle_done_time = -1.0;
   realtime ring_done_time = -1.0;
 
@@ -175,6 +174,9 @@ module mvem_tb;
   logic [15:0] state_n [0:63];
   logic [15:0] state_pb [0:63];
   logic [15:0] state_pi [0:63];
+  logic [15:0] state_ipb [0:63];
+  logic [31:0] flow_table [0:255];          // F1, table 0x10
+  logic [63:0] bench_act [0:63];
 
   task automatic read_case(string name);
     string folder;
@@ -219,6 +221,8 @@ module mvem_tb;
         low_word[word[38:32]] = word[31:0];
         low_seen[word[38:32]] = 1'b1;
       end
+      if (word[47:40] == 8'h10)
+        flow_table[word[39:32]] = word[31:0];
       if (word[47:40] == 8'h21 && word[39:32] < 128) begin
         high_word[word[38:32]] = word[31:0];
         high_seen[word[38:32]] = 1'b1;
@@ -231,6 +235,7 @@ module mvem_tb;
       state_n[i] = high_word[2*i][31:16];
       state_pb[i] = high_word[2*i][15:0];
       state_pi[i] = low_word[2*i][15:0];
+      state_ipb[i] = high_word[2*i+1][31:16];
     end
 
     // expected results, sorted by instance
@@ -291,6 +296,44 @@ module mvem_tb;
     return word;
   endfunction
 
+  // With gain G, tol at its maximum and every other field 0, each instance
+  // completes in one pass of stage 1, and only pi changes.
+  function automatic logic [135:0] gain_config(logic [15:0] gain);
+    logic [135:0] value;
+    value = '0;
+    value[15:0] = gain;
+    value[31:16] = 16'hffff;
+    return value;
+  endfunction
+
+  function automatic logic [63:0] gain_word(logic [15:0] gain, int instance_number);
+    longint pi = longint'(state_pi[instance_number]);
+    longint thr = longint'(bench_act[instance_number][63:48]);
+    longint keng = longint'(bench_act[instance_number][47:32]);
+    longint a;
+    longint b;
+    longint ratio;
+    longint ps;
+    longint p_next;
+    logic [31:0] entry;
+
+    a = 32768 - ((longint'(gain) * keng) >>> 15);
+    if (a < 0)
+      a = 0;
+    b = (longint'(gain) * ((thr * longint'(state_pb[instance_number])) >>> 16)) >>> 15;
+    if (b > 65535)
+      b = 65535;
+    ratio = (pi * longint'(state_ipb[instance_number])) >>> 10;
+    if (ratio > 65535)
+      ratio = 65535;
+    entry = flow_table[ratio >>> 8];
+    ps = longint'(entry[31:16]) + (((ratio & 255) * longint'($signed(entry[15:0]))) >>> 8);
+    ps = ps < 0 ? 0 : (ps > 65535 ? 65535 : ps);
+    p_next = ((a * pi) >>> 15) + ((b * ps) >>> 16);
+    p_next = p_next > 65535 ? 65535 : p_next;
+    return {6'(instance_number), 4'd1, 1'b0, 5'd0, state_n[instance_number], state_pb[instance_number], 16'(p_next)};
+  endfunction
+
   function automatic bit configs_differ(int first_id, int second_id);
     for (int i = 0; i < 64; i++)
       if (predicted_word(first_id, i) != predicted_word(second_id, i))
@@ -309,8 +352,6 @@ module mvem_tb;
   int res_stall_left = 0;
   bit res_block = 1'b0;                     // hold res_ready low
 
-  longint act_taken = 0;
-  longint map_taken = 0;
   longint last_map_edge = -1;
   longint last_tick_edge = -1;
   longint tick_check_edge = -1;
@@ -341,7 +382,6 @@ module mvem_tb;
   int steps_opened = 0;
   int steps_closed = 0;
   bit free_results = 1'b0;
-  longint free_count = 0;
   int steps_since_reset = 0;
   int overruns_since_reset = 0;
   int capped_since_reset = 0;
@@ -353,10 +393,8 @@ module mvem_tb;
 
     if (word[52:48] != 5'b0 || word[57:54] == 4'd0)
       fail($sformatf("malformed result word %h", word));
-    if (free_results) begin
-      free_count++;
+    if (free_results)
       return;
-    end
     if (steps_closed >= steps_opened) begin
       fail($sformatf("result %h arrived with no step expected", word));
       return;
@@ -392,8 +430,10 @@ module mvem_tb;
         alternatives_text = "";
         for (int alternative = 0; alternative < expect_alternatives[slot]; alternative++)
           alternatives_text = {alternatives_text, $sformatf(" %h", expect_word[slot][alternative][instance_number])};
-        fail($sformatf("step %0d instance %0d: got %h, expected%s%s", steps_closed, instance_number, word,
-                       alternatives_text, expect_alternatives[slot] > 1 ? " (no configuration fits the whole step)" : ""));
+        if (expect_alternatives[slot] > 1)
+          alternatives_text = {alternatives_text, " (no configuration fits the whole step)"};
+        fail($sformatf("step %0d instance %0d: got %h, expected%s", steps_closed, instance_number, word,
+                       alternatives_text));
         expect_consistent[slot] = '1;
       end
     end
@@ -465,13 +505,9 @@ module mvem_tb;
     else if (core_reset_edges < 3)
       core_reset_edges++;
 
-    if (act_valid && act_ready) begin
-      act_taken++;
-      if (act_queue.size() > 0)
-        void'(act_queue.pop_front());
-    end
+    if (act_valid && act_ready && act_queue.size() > 0)
+      void'(act_queue.pop_front());
     if (map_valid && map_ready) begin
-      map_taken++;
       last_map_edge = edge_index;
       if (map_from_queue && map_queue.size() > 0)
         void'(map_queue.pop_front());
@@ -568,7 +604,6 @@ module mvem_tb;
       else if (ring_reset_edges < 3)
         ring_reset_edges++;
       @(negedge ring_clk);
-      ring_cycle_count++;
       if (checks_on && ring_reset_edges < 2 && !ring_busy)
         fail("ring_busy low during a ring reset");
       if (checks_on && ring_reset_edges == 2 && ring_busy)
@@ -729,9 +764,9 @@ module mvem_tb;
     tick_check_edge = -1;
   endfunction
 
-  // Called on a falling clk edge. Returns on the falling edge before the
-  // first edge at which an access may be made. Actuator words of act_step,
-  // if any, are offered from inside the reset, since it empties the FIFO.
+  // Returns on the falling edge before the first edge at which an access may
+  // be made. Actuator words of act_step are offered from inside the reset,
+  // because the reset empties the FIFO and words taken before it are lost.
   task automatic core_reset_pulse(int cycles, bit tick_inside, int act_step);
     align_core();
     rst_n = 1'b0;
@@ -752,7 +787,6 @@ module mvem_tb;
     wait_cycles(2);
   endtask
 
-  // Runs one step of the case with exact results.
   task automatic run_case_step(int step);
     int slot;
     int step_index;
@@ -808,15 +842,12 @@ module mvem_tb;
     ring_shift = 1'b0;
   endtask
 
-  realtime request_edge_time = 0.0;
-
   task automatic ring_request(bit capture);
     wait_ring_quiet(400);
     if (capture)
       ring_capture = 1'b1;
     else
       ring_update = 1'b1;
-    request_edge_time = $realtime + RING_PERIOD / 2.0;
     @(ring_done);
     ring_capture = 1'b0;
     ring_update = 1'b0;
@@ -850,7 +881,7 @@ module mvem_tb;
     return mask;
   endfunction
 
-  // Captures the status, shifts out count bits while fill goes in, and compares.
+  // The fill word is left in the shift rank after the read-out.
   task automatic check_capture(int count, logic [135:0] fill, bit bist_done, string label);
     logic [135:0] leaving;
     logic [135:0] expected;
@@ -861,8 +892,7 @@ module mvem_tb;
       fail($sformatf("%s capture read %h, expected %h", label, leaving & low_mask(count), expected & low_mask(count)));
   endtask
 
-  // Called on a falling ring edge. Returns on the falling edge before the
-  // first ring edge at which an access may be made.
+  // Returns on the falling edge before the first ring edge at which an access may be made.
   task automatic ring_reset_pulse(int cycles);
     align_ring();
     ring_rst_n = 1'b0;
@@ -1029,11 +1059,36 @@ module mvem_tb;
 
   // EDGES AND CAP
   task automatic test_edges();
+    logic [15:0] gains [0:1];
+    int slot;
+    int step_index;
+
     start_case("edges");
     for (int step = 0; step < step_count; step++)
       push_act_step(step);
     for (int step = 0; step < step_count; step++)
       run_case_step(step);
+
+    // every gain bit through the a and b products
+    gains = '{16'hffff, 16'h5a5a};
+    foreach (gains[index]) begin
+      fork
+        apply_config(gain_config(gains[index]));
+        reload_state();
+      join
+      for (int i = 0; i < 64; i++) begin
+        bench_act[i] = {next_random(), next_random()};
+        bench_act[i][47:46] = 2'b00;
+        act_queue.push_back(bench_act[i]);
+      end
+      slot = prepare_step();
+      for (int i = 0; i < 64; i++)
+        expect_word[slot][0][i] = gain_word(gains[index], i);
+      expect_alternatives[slot] = 1;
+      tick_step(0, step_index);
+      wait_closed(step_index, 20000);
+      wait_idle(2000);
+    end
     check_capture(RING_BITS, case_config, 1'b0, "edges");
   endtask
 
@@ -1183,11 +1238,37 @@ module mvem_tb;
   endtask
 
   // BIST
+  // Waits out a BIST run that has just been started, with words offered on both streams.
+  task automatic run_bist();
+    int bist_cycles;
+    push_act_step(0);
+    map_queue.push_back({8'h3f, 8'h00, 32'h0});
+    wait_cycles(50);
+    bist_cycles = 50;
+    if (map_ready)
+      fail("map_ready high 50 cycles after BIST was started");
+    while (!map_ready) begin
+      if (act_ready)
+        fail("act_ready high during BIST");
+      if (bist_cycles == 100 || bist_cycles == 1000 || bist_cycles == 2000)
+        overrun_tick();
+      @(cycle_done);
+      bist_cycles++;
+      if (bist_cycles > 60000) begin
+        fail("BIST did not finish");
+        break;
+      end
+    end
+    // March C- makes ten accesses to each of 256 words; the margin covers the step's tail.
+    if (bist_cycles < 2500)
+      fail($sformatf("BIST ended %0d cycles after it started, too soon for March C- on 256 words", bist_cycles));
+    wait_maps_sent(100);
+  endtask
+
   task automatic test_bist();
     int slot;
     int step_index;
     logic [135:0] with_bist;
-    int bist_cycles = 0;
 
     start_case("traffic");
     with_bist = case_config;
@@ -1205,37 +1286,31 @@ module mvem_tb;
       wait_closed(step_index, 20000);
     join
 
-    // BIST runs, with words offered on both streams
-    push_act_step(0);
-    map_queue.push_back({8'h3f, 8'h00, 32'h0});
-    wait_cycles(50);
-    bist_cycles = 50;
-    if (map_ready)
-      fail("map_ready high after a step ended with BIST staged");
-    while (!map_ready) begin
-      if (act_ready)
-        fail("act_ready high during BIST");
-      if (bist_cycles == 100 || bist_cycles == 1000 || bist_cycles == 2000)
-        overrun_tick();
-      @(cycle_done);
-      bist_cycles++;
-      if (bist_cycles > 60000) begin
-        fail("BIST did not finish");
-        break;
+    // cleared memories, state bank read after the step
+    fork
+      run_bist();
+      begin
+        wait_cycles(200);
+        check_capture(58, with_bist, 1'b0, "during BIST");
       end
-    end
-    // March C- makes ten accesses to each of 256 words; the margin covers the step's tail.
-    if (bist_cycles < 2500)
-      fail($sformatf("BIST ended %0d cycles after the step, too soon for March C- on 256 words", bist_cycles));
-    wait_maps_sent(100);
-
-    // cleared memories
+    join
     slot = prepare_step();
     expect_cleared_memories(slot);
     tick_step(0, step_index);
     wait_closed(step_index, 20000);
     wait_idle(2000);
-    check_capture(RING_BITS, case_config, 1'b1, "after BIST");
+    check_capture(RING_BITS, with_bist, 1'b1, "after BIST");
+
+    // again from idle, over a loaded state in the other bank
+    reload_state();
+    ring_request(1'b0);
+    run_bist();
+    slot = prepare_step();
+    expect_cleared_memories(slot);
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    check_capture(RING_BITS, case_config, 1'b1, "after second BIST");
 
     // reload and run
     ring_request(1'b0);
@@ -1365,10 +1440,8 @@ module mvem_tb;
   task automatic test_core_reset();
     int slot;
     int step_index;
-    logic [135:0] ignored;
     logic [135:0] leaving;
     logic [135:0] expected;
-    bit valid_seen;
     bit same;
     int pre_steps;
     int pre_overruns;
@@ -1450,6 +1523,20 @@ module mvem_tb;
     run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
     wait_closed(step_index, 20000);
     wait_idle(2000);
+
+    // mid-traffic resets at several points of a step
+    for (int phase = 0; phase < 4; phase++) begin
+      push_act_step(0);
+      run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
+      wait_results(step_index % SLOTS, phase == 3 ? 63 : 8 + 16 * phase, 2000);
+      wait_cycles(phase);
+      core_reset_pulse(3, 1'b0, -1);
+      ring_request(1'b0);
+      push_act_step(0);
+      run_config_step(CONFIG_Z, CONFIG_Z, 0, 0, step_index);
+      wait_closed(step_index, 20000);
+      wait_idle(2000);
+    end
 
     // reset at each cycle of a capture
     for (int k = -3; k <= 30; k++)
@@ -1683,8 +1770,8 @@ module mvem_tb;
     end
   endtask
 
-  // Asserts both resets on a falling clk edge, each for its minimum length,
-  // and makes a state write and an update in the first cycle after each release.
+  // Both resets fall together and each rises after its own minimum length. A
+  // state write and an update follow in the first cycle after each release.
   task automatic both_resets_pulse();
     realtime asserted_at;
     logic [47:0] word;
