@@ -175,7 +175,7 @@ module mvem_tb;
   logic [15:0] state_pb [0:63];
   logic [15:0] state_pi [0:63];
   logic [15:0] state_ipb [0:63];
-  logic [31:0] flow_table [0:255];          // F1, table 0x10
+  logic [31:0] flow_table [0:1][0:255];     // F1 and F2, tables 0x10 and 0x11
   logic [63:0] bench_act [0:63];
 
   task automatic read_case(string name);
@@ -221,8 +221,8 @@ module mvem_tb;
         low_word[word[38:32]] = word[31:0];
         low_seen[word[38:32]] = 1'b1;
       end
-      if (word[47:40] == 8'h10)
-        flow_table[word[39:32]] = word[31:0];
+      if (word[47:40] == 8'h10 || word[47:40] == 8'h11)
+        flow_table[word[40]][word[39:32]] = word[31:0];
       if (word[47:40] == 8'h21 && word[39:32] < 128) begin
         high_word[word[38:32]] = word[31:0];
         high_seen[word[38:32]] = 1'b1;
@@ -296,18 +296,18 @@ module mvem_tb;
     return word;
   endfunction
 
-  // With gain G, tol at its maximum and every other field 0, each instance
-  // completes in one pass of stage 1, and only pi changes.
-  function automatic logic [135:0] gain_config(logic [15:0] gain);
+  // With only gain and tol set, every instance makes one pass through both
+  // stages (pass_cap 0 reads as 1), n and pb stay, and pi is the solve's result.
+  function automatic logic [135:0] gain_config(logic [15:0] gain, logic [15:0] tol);
     logic [135:0] value;
     value = '0;
     value[15:0] = gain;
-    value[31:16] = 16'hffff;
+    value[31:16] = tol;
     return value;
   endfunction
 
-  function automatic logic [63:0] gain_word(logic [15:0] gain, int instance_number);
-    longint pi = longint'(state_pi[instance_number]);
+  function automatic logic [63:0] gain_word(logic [15:0] gain, logic [15:0] tol, int instance_number);
+    longint p = longint'(state_pi[instance_number]);
     longint thr = longint'(bench_act[instance_number][63:48]);
     longint keng = longint'(bench_act[instance_number][47:32]);
     longint a;
@@ -316,6 +316,7 @@ module mvem_tb;
     longint ps;
     longint p_next;
     logic [31:0] entry;
+    bit converged = 1'b0;
 
     a = 32768 - ((longint'(gain) * keng) >>> 15);
     if (a < 0)
@@ -323,15 +324,67 @@ module mvem_tb;
     b = (longint'(gain) * ((thr * longint'(state_pb[instance_number])) >>> 16)) >>> 15;
     if (b > 65535)
       b = 65535;
-    ratio = (pi * longint'(state_ipb[instance_number])) >>> 10;
-    if (ratio > 65535)
-      ratio = 65535;
-    entry = flow_table[ratio >>> 8];
-    ps = longint'(entry[31:16]) + (((ratio & 255) * longint'($signed(entry[15:0]))) >>> 8);
-    ps = ps < 0 ? 0 : (ps > 65535 ? 65535 : ps);
-    p_next = ((a * pi) >>> 15) + ((b * ps) >>> 16);
-    p_next = p_next > 65535 ? 65535 : p_next;
-    return {6'(instance_number), 4'd1, 1'b0, 5'd0, state_n[instance_number], state_pb[instance_number], 16'(p_next)};
+    for (int stage = 0; stage < 2 && !converged; stage++) begin
+      ratio = (p * longint'(state_ipb[instance_number])) >>> 10;
+      if (ratio > 65535)
+        ratio = 65535;
+      entry = flow_table[stage][ratio >>> 8];
+      ps = longint'(entry[31:16]) + (((ratio & 255) * longint'($signed(entry[15:0]))) >>> 8);
+      ps = ps < 0 ? 0 : (ps > 65535 ? 65535 : ps);
+      p_next = ((a * p) >>> 15) + ((b * ps) >>> 16);
+      p_next = p_next > 65535 ? 65535 : p_next;
+      converged = (p_next > p ? p_next - p : p - p_next) <= longint'(tol);
+      p = p_next;
+    end
+    return {6'(instance_number), 4'd1, !converged, 5'd0, state_n[instance_number], state_pb[instance_number], 16'(p)};
+  endfunction
+
+  // With c_speed, inv_pamb and gain at 0 every instance uses cell 0 with a
+  // fraction of -4 cells, exponent address 0 and one pass, so n' follows from
+  // the words at address 0 of C0, C1, T0, T1, SC and P and the wastegate.
+  function automatic logic [135:0] power_config();
+    logic [135:0] value;
+    value = '0;
+    value[63:48] = 16'h8000;
+    value[95:80] = 16'h7fff;
+    return value;
+  endfunction
+
+  function automatic longint edge_value(logic [15:0] near, logic [15:0] far);
+    longint value;
+    value = longint'(near) + (((longint'(far) - longint'(near)) * -4096) >>> 10);
+    return value < 0 ? 0 : (value > 65535 ? 65535 : value);
+  endfunction
+
+  // words: C0, C1, T0, T1, SC and P at address 0
+  function automatic logic [63:0] power_word(logic [31:0] words [0:5], int instance_number);
+    longint flow = edge_value(words[0][31:16], words[1][31:16]);
+    longint inverse_efficiency = edge_value(words[0][15:0], words[1][15:0]);
+    longint turbine_flow = edge_value(words[2][31:16], words[3][31:16]);
+    longint turbine_efficiency = edge_value(words[2][15:0], words[3][15:0]);
+    longint surge = longint'(words[4][31:16]);
+    longint choke = longint'(words[4][15:0]);
+    longint corrected;
+    longint wc;
+    longint wt;
+    longint pc;
+    longint pt;
+    longint speed;
+
+    if (flow < surge)
+      corrected = surge - ((surge - flow) >>> 1);
+    else if (flow > choke)
+      corrected = choke + ((flow - choke) >>> 3);
+    else
+      corrected = flow;
+    wc = corrected;                         // c_flow of 1.0
+    wt = (turbine_flow * (65535 - longint'(bench_act[instance_number][31:16]))) >>> 16;
+    pc = (((wc * longint'(words[5][31:16])) >>> 16) * inverse_efficiency) >>> 14;
+    pc = pc > 65535 ? 65535 : pc;
+    pt = (((wt * longint'(words[5][15:0])) >>> 16) * turbine_efficiency) >>> 16;
+    speed = longint'(state_n[instance_number]) + (((pt - pc) * 32767) >>> 16);
+    speed = speed < 0 ? 0 : (speed > 65535 ? 65535 : speed);
+    return {6'(instance_number), 4'd1, 1'b0, 5'd0, 16'(speed), state_pb[instance_number], state_pi[instance_number]};
   endfunction
 
   function automatic bit configs_differ(int first_id, int second_id);
@@ -1059,7 +1112,11 @@ module mvem_tb;
 
   // EDGES AND CAP
   task automatic test_edges();
-    logic [15:0] gains [0:1];
+    logic [15:0] gains [0:2];
+    logic [15:0] tolerances [0:2];
+    logic [31:0] table_sets [0:1][0:5];
+    logic [31:0] words [0:5];
+    logic [7:0] table_codes [0:5];
     int slot;
     int step_index;
 
@@ -1069,11 +1126,14 @@ module mvem_tb;
     for (int step = 0; step < step_count; step++)
       run_case_step(step);
 
-    // every gain bit through the a and b products
-    gains = '{16'hffff, 16'h5a5a};
+    table_codes = '{8'h00, 8'h01, 8'h04, 8'h05, 8'h08, 8'h09};
+
+    // every gain bit through the a and b products, and both stages
+    gains = '{16'hffff, 16'h5a5a, 16'ha5a5};
+    tolerances = '{16'hffff, 16'hffff, 16'h0000};
     foreach (gains[index]) begin
       fork
-        apply_config(gain_config(gains[index]));
+        apply_config(gain_config(gains[index], tolerances[index]));
         reload_state();
       join
       for (int i = 0; i < 64; i++) begin
@@ -1083,13 +1143,35 @@ module mvem_tb;
       end
       slot = prepare_step();
       for (int i = 0; i < 64; i++)
-        expect_word[slot][0][i] = gain_word(gains[index], i);
+        expect_word[slot][0][i] = gain_word(gains[index], tolerances[index], i);
       expect_alternatives[slot] = 1;
       tick_step(0, step_index);
       wait_closed(step_index, 20000);
       wait_idle(2000);
     end
-    check_capture(RING_BITS, case_config, 1'b0, "edges");
+
+    // powers from table words of the bench, both branches past surge and choke
+    table_sets[0] = '{32'h3000_5000, 32'h3100_4f00, 32'h6000_e000, 32'h5c00_e100, 32'h2000_2800, 32'h7a5b_c3a5};
+    table_sets[1] = '{32'h1000_f000, 32'h0e00_f200, 32'ha000_8000, 32'ha200_7f00, 32'h3000_3800, 32'hd00f_ffff};
+    apply_config(power_config());
+    for (int set = 0; set < 2; set++) begin
+      words = table_sets[set];
+      foreach (table_codes[index])
+        map_queue.push_back({table_codes[index], 8'h00, words[index]});
+      reload_state();
+      for (int i = 0; i < 64; i++) begin
+        bench_act[i] = {next_random(), next_random()};
+        act_queue.push_back(bench_act[i]);
+      end
+      slot = prepare_step();
+      for (int i = 0; i < 64; i++)
+        expect_word[slot][0][i] = power_word(words, i);
+      expect_alternatives[slot] = 1;
+      tick_step(0, step_index);
+      wait_closed(step_index, 20000);
+      wait_idle(2000);
+    end
+    check_capture(RING_BITS, '0, 1'b0, "edges");
   endtask
 
   // A second case loaded after a step rewrites every table between steps.

@@ -1,0 +1,78 @@
+# Stop a stage on constraints that leave endpoints untimed.
+proc require_constrained {} {
+  set report [file join $::build logs check_setup.txt]
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
+  set text [string trim [exec cat $report]]
+  if {$text ne ""} {
+    puts $text
+    error "check_setup: [lindex [split $text \n] 0]"
+  }
+}
+
+# Macros must be fixed in N or FS, inside the core and out of the notch, and keep their channels.
+proc require_legal_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set notch_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set notch_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set channel [expr {round($::env(MACRO_CHANNEL) * [$block getDbUnitsPerMicron])}]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend faults "$name is in [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name leaves the core"
+    }
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+      lappend faults "$name enters the notch"
+    }
+    foreach other $macros {
+      if {[$other getName] <= $name} continue
+      set that [$other getBBox]
+      set apart [expr {max([$that xMin] - [$box xMax], [$box xMin] - [$that xMax], [$that yMin] - [$box yMax],
+        [$box yMin] - [$that yMax])}]
+      if {$apart < $channel} {
+        lappend faults "$name and [$other getName] are [expr {$apart / 1000.0}] um apart"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macros: [join $faults {; }]"
+  }
+}
+
+# Every supply pin of every instance must sit on a supply net, and each net must pass the grid check. Until the
+# cells are legalised onto the rails, the grid is checked without them.
+proc require_connected_supplies {{legalised 0}} {
+  set block [ord::get_db_block]
+  global_connect
+  set floating {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating]} {
+    error "[llength $floating] supply pins are unconnected: [lrange $floating 0 9]"
+  }
+  foreach net {VDD VSS} {
+    if {[$block findNet $net] eq "NULL"} {
+      error "no supply net $net"
+    }
+    if {$legalised} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+}

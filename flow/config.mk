@@ -1,0 +1,86 @@
+# DESIGN
+export DESIGN_NAME = mvem
+export DESIGN_NICKNAME = mvem
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mvem_func.sdc
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# CORNERS
+# The kit ships the SRAMs' fast view at -55 C only, so it stands beside the cells' -40 C view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# SYNTHESIS
+# Map against the slow corner, where the 7.5 ns period is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+export REMOVE_ABC_BUFFERS = 1
+export L_UTILIZATION = 52
+export REPAIR_GROWTH = 1.18
+export MACRO_CHANNEL = 40
+export UNIT_CHANNEL = 100
+export INTERP_CHANNEL = 200
+export MACRO_HALO = 10
+export MIN_ROW_WIDTH = 35
+export FEEDER_BAND = 36
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PINS
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export PIN_PITCH = 2.0
+export PIN_CORNER_OFFSET = 20
+
+# SCAN
+export SCAN_CHAINS_CORE = 7
+export SCAN_CHAINS_RING = 1
+
+# GRID
+export RAIL_WIDTH = 0.44
+export FEEDER_WIDTH = 14.0
+export FEEDER_SPACING = 4.0
+export TAP_LENGTH = 20.0
+export STRAP_TOP_WIDTH = 4.0
+export STRAP_TOP_PITCH = 75.6
+export STRAP_TOP_OFFSET = 60.0
+export STRAP_M5_WIDTH = 2.0
+export STRAP_M5_PITCH = 37.8
+export STRAP_M5_OFFSET = 40.0
+export STRAP_SRAM_WIDTH = 2.0
+export STRAP_SRAM_PITCH = 15.0
+export STRAP_SRAM_SPACING = 3.0
+export STRAP_SRAM_OFFSET = 3.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export CELL_PAD = 1
+export OR_SEED = 42
+
+# REPAIR
+export TIE_SEPARATION = 10
+export SETUP_SLACK_MARGIN = 0.0
+export REPAIR_TNS = 100
+export MAX_UTILIZATION = 70
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10

@@ -1,0 +1,227 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage $build/1_synth.odb
+require_constrained
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESISED AREA
+if {$::env(REMOVE_ABC_BUFFERS)} {
+  remove_buffers
+}
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match sg13g2_*df* [$master getName]]} {
+      incr flops
+    }
+  }
+}
+
+# OUTLINE
+# The estimate adds the scan twin of every flop and the growth from the clock tree and repair, so that 52% holds
+# after those steps and not only after synthesis.
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set scan_area [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area sg13g2_dfrbpq_1])}]
+set final_cell_area [expr {($cell_area + $scan_area) * $::env(REPAIR_GROWTH)}]
+set l_core_area [expr {($macro_area + $final_cell_area) / ($::env(L_UTILIZATION) / 100.0)}]
+
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite CoreSite] ne "NULL"} {
+    set site [$library findSite CoreSite]
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set channel $::env(MACRO_CHANNEL)
+proc macro_size {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [regexp $pattern [$inst getName]]} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+    }
+  }
+  error "no macro matches $pattern"
+}
+lassign [macro_size {u_cmap0\M}] map_width macro_height
+lassign [macro_size {u_state0\M}] state_width
+
+# The west and south margins are thin because the feeders lie there inside the core: TopMetal1 over the rows
+# on the west, and Metal5 over a band without rows on the south.
+set margin_west [expr {10 * $site_width}]
+set margin_east [expr {84 * $site_width}]
+set margin_south $row_height
+set margin_north [expr {11 * $row_height}]
+set feeder_band $::env(FEEDER_BAND)
+
+# The south arm holds four map banks and five channels, the north arm one state bank and a unit channel.
+set min_width [expr {max($margin_west + $margin_east + 4 * $map_width + 5 * $channel,
+  2 * ($margin_west + $state_width + $::env(UNIT_CHANNEL)))}]
+set min_arm [expr {3 * $macro_height + 2 * $::env(UNIT_CHANNEL) + 2 * $channel + $::env(INTERP_CHANNEL) + $feeder_band}]
+set side [expr {sqrt(4.0 / 3.0 * $l_core_area)}]
+set core_width [expr {max($side, $min_width - $margin_west - $margin_east)}]
+set core_height [expr {max(4.0 / 3.0 * $l_core_area / $core_width, 2 * $min_arm)}]
+set arm_rows [expr {int(ceil($core_height / 2 / $row_height))}]
+set arm_sites [expr {int(ceil($core_width / 2 / $site_width))}]
+proc l_core_area {sites rows} {
+  set width [expr {2 * ($::margin_west + $sites * $::site_width)}]
+  set height [expr {2 * ($::margin_south + $rows * $::row_height)}]
+  return [expr {($width - $::margin_west - $::margin_east) * ($height - $::margin_south - $::margin_north) -
+    ($width / 2 - $::margin_east) * ($height / 2 - $::margin_north)}]
+}
+while {[l_core_area $arm_sites $arm_rows] < $l_core_area} {
+  if {$core_width > $side || $arm_sites * $site_width > $arm_rows * $row_height} {
+    incr arm_rows
+  } else {
+    incr arm_sites 8
+  }
+}
+set die_width [expr {2 * ($margin_west + $arm_sites * $site_width)}]
+set die_height [expr {2 * ($margin_south + $arm_rows * $row_height)}]
+set notch_x [expr {$die_width / 2}]
+set notch_y [expr {$die_height / 2}]
+set core_x1 [expr {$die_width - $margin_east}]
+set core_y1 [expr {$die_height - $margin_north}]
+
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_west $margin_south $core_x1 $core_y1]
+source $platform/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# NOTCH
+# The host-interface block fills the notch: rows end at its edges, a blockage keeps the placer out, and
+# obstructions on every routing layer keep wires and straps out. The row just below the notch also ends at its
+# west edge, because its upper rail would lie on the notch's edge and be cut away with the obstruction.
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] >= [microns $notch_y] && [$box xMax] > [microns $notch_x]} {
+    set name [$row getName]
+    set row_site [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites [expr {([microns $notch_x] - [lindex $origin 0]) / [$row_site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites [$row_site getWidth]
+  }
+}
+create_blockage -region [list $notch_x $notch_y $die_width $die_height]
+
+# FEEDER BAND
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < [microns [expr {$margin_south + $feeder_band}]]} {
+    odb::dbRow_destroy $row
+  }
+}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [microns $notch_x] [microns $notch_y] \
+      [microns $die_width] [microns $die_height]
+  }
+}
+
+# MACROS
+# Each macro is found by its instance name. Orientation N leaves the pins on the bottom edge, FS (MX) on the top.
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro pattern $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  lappend ::placed $inst
+}
+set placed {}
+
+# South arm rows, bottom to top: result band, C2 C3 T2 T3 (pins up), interpolator channel, C0 C1 T0 T1
+# (pins down), solve channel, SC and the flow tables (pins down).
+set south_free [expr {$notch_y - $margin_south - $feeder_band - 3 * $macro_height - $channel}]
+set result_band [expr {($south_free - $::env(INTERP_CHANNEL)) * 0.4}]
+set solve_channel [expr {$south_free - $::env(INTERP_CHANNEL) - $result_band}]
+set lower_row [expr {$margin_south + $feeder_band + $result_band}]
+set upper_row [expr {$lower_row + $macro_height + $::env(INTERP_CHANNEL)}]
+set table_row [expr {$upper_row + $macro_height + $solve_channel}]
+set gap [expr {min($::env(UNIT_CHANNEL), ($core_x1 - $margin_west - 4 * $map_width - 2 * $channel) / 3.0)}]
+set first_column [expr {($margin_west + $core_x1 - 4 * $map_width - 3 * $gap) / 2}]
+proc column {index} {
+  return [expr {$::first_column + $index * ($::map_width + $::gap)}]
+}
+foreach bank {0 1} {
+  put_macro [find_macro "u_cmap$bank\\M"] [column $bank] $upper_row R0
+  put_macro [find_macro "u_cmap[expr {$bank + 2}]\\M"] [column $bank] $lower_row MX
+  put_macro [find_macro "u_tmap$bank\\M"] [column [expr {$bank + 2}]] $upper_row R0
+  put_macro [find_macro "u_tmap[expr {$bank + 2}]\\M"] [column [expr {$bank + 2}]] $lower_row MX
+}
+
+# The solve chain runs from the east toward the integrators in the north arm, so the last stage's table sits
+# west. SC sits above C0.
+put_macro [find_macro {u_surge\M}] [column 0] $table_row R0
+set stages [llength [lsearch -all -regexp [lmap inst $macros {$inst getName}] {u_flow\W*\d}]]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  put_macro [find_macro "u_flow\\W*$stage\\M"] [column [expr {$stages - $stage}]] $table_row R0
+}
+
+# North arm, bottom to top: S0 (pins up), integrator channel, P at the east (pins down), sequencer channel,
+# S1 (pins down), ring and BIST band. The state banks sit at the west edge, which leaves a channel beside the
+# notch for the map-load registers.
+set north_free [expr {$core_y1 - $notch_y - 3 * $macro_height - $channel}]
+set state0_row [expr {$notch_y + $channel}]
+set exponent_row [expr {$state0_row + $macro_height + $north_free * 0.45}]
+set state1_row [expr {$exponent_row + $macro_height + $north_free * 0.25}]
+put_macro [find_macro {u_state0\M}] $margin_west $state0_row MX
+put_macro [find_macro {u_state1\M}] $margin_west $state1_row R0
+put_macro [find_macro {u_exponent\M}] [expr {$notch_x - $channel - $map_width}] $exponent_row R0
+
+if {[llength $placed] != [llength $macros]} {
+  error "placed [llength $placed] of [llength $macros] macros"
+}
+require_legal_macros
+
+# KEEP-OUTS
+# The rows end at the halo, and a hard blockage over each macro and its halo keeps the global placer out too.
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width $::env(MIN_ROW_WIDTH)
+foreach inst $placed {
+  set box [$inst getBBox]
+  set halo [microns $::env(MACRO_HALO)]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# SUMMARY
+set l_area [expr {($core_x1 - $margin_west) * ($core_y1 - $margin_south) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+set summary [open $build/floorplan.txt w]
+foreach {key value} [list die_width_um $die_width die_height_um $die_height notch_x_um $notch_x notch_y_um $notch_y \
+    core_l_area_um2 $l_area macro_area_um2 $macro_area synth_cell_area_um2 $cell_area flops $flops \
+    scan_area_um2 $scan_area final_cell_area_um2 $final_cell_area \
+    utilization_estimate_pct [expr {100.0 * ($macro_area + $final_cell_area) / $l_area}] \
+    utilization_now_pct [expr {100.0 * ($macro_area + $cell_area) / $l_area}]] {
+  puts $summary [format "%-26s %.2f" $key $value]
+}
+close $summary
+puts [exec cat $build/floorplan.txt]
+
+save_stage 2_1_floorplan

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage $build/2_3_scan.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps. The feeders are one wide pair of straps
+# at the west edge of the core (TopMetal1, over the rows) and at its south edge (Metal5, over a band without
+# rows, so that no rail loses its vias). Each south tap has a wide TopMetal1 pair of its own, drawn down to the
+# die edge. Straps end at the notch's obstructions. A strap's offset places its centre.
+set feeder $::env(FEEDER_WIDTH)
+set feeder_spacing $::env(FEEDER_SPACING)
+set feeder_pitch [expr {2 * ($feeder + $feeder_spacing)}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $feeder -spacing $feeder_spacing -pitch $feeder_pitch \
+  -offset [expr {$feeder / 2.0}] -number_of_straps 1 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5 -width $feeder -spacing $feeder_spacing -pitch $feeder_pitch \
+  -offset [expr {$feeder / 2.0}] -number_of_straps 1 -starts_with POWER
+foreach fraction {0.25 0.75} {
+  set tap_offset [expr {$fraction * $die_width - $core_x - ($feeder + $feeder_spacing) / 2.0}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $feeder -spacing $feeder_spacing -pitch $feeder_pitch \
+    -offset $tap_offset -number_of_straps 1 -starts_with POWER -extend_to_boundary
+}
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(STRAP_TOP_WIDTH) -pitch $::env(STRAP_TOP_PITCH) \
+  -offset $::env(STRAP_TOP_OFFSET)
+add_pdn_stripe -grid core -layer Metal5 -width $::env(STRAP_M5_WIDTH) -pitch $::env(STRAP_M5_PITCH) \
+  -offset $::env(STRAP_M5_OFFSET)
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# The macros' supply pins run upright on Metal4 (VDD! and VSS! in the lower part, VDDARRAY! above), so
+# horizontal Metal5 straps cross both parts and join the TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  -halo {2 2 2 2} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(STRAP_SRAM_WIDTH) -pitch $::env(STRAP_SRAM_PITCH) \
+  -offset $::env(STRAP_SRAM_OFFSET) -spacing $::env(STRAP_SRAM_SPACING)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -dont_add_pins
+
+# TAPS
+# The chip's TopMetal2 rails drop onto five pads of TopMetal1 a rail: three on the west feeder and one on each
+# south tap pair. These are the block's only supply pins.
+proc strap_at {net layer x y} {
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        return $box
+      }
+    }
+  }
+  error "no $layer strap of $net at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+}
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set tap_length [microns $::env(TAP_LENGTH)]
+set sources [open $build/taps.txt w]
+set west_x(VDD) [microns [expr {$core_x + $feeder / 2.0}]]
+set west_x(VSS) [microns [expr {$core_x + 1.5 * $feeder + $feeder_spacing}]]
+foreach net {VDD VSS} {
+  set term [$block findBTerm $net]
+  if {$term eq "NULL"} {
+    set term [odb::dbBTerm_create [$block findNet $net] $net]
+  }
+  foreach pin [$term getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  $term setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
+  $term setIoType INOUT
+  $term setSpecial
+  foreach fraction [list [expr {1 / 6.0}] 0.5 [expr {5 / 6.0}]] {
+    set y [microns [expr {$fraction * $die_height}]]
+    set strap [strap_at $net TopMetal1 $west_x($net) $y]
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$strap getTechLayer] [$strap xMin] [expr {$y - $tap_length / 2}] \
+      [$strap xMax] [expr {$y + $tap_length / 2}]
+    $pin setPlacementStatus FIRM
+    puts $sources [format "%s TopMetal1 %.2f %.2f" $net [expr {([$strap xMin] + [$strap xMax]) / 2000.0}] [expr {$y / 1000.0}]]
+  }
+  foreach fraction {0.25 0.75} {
+    set x [microns [expr {$fraction * $die_width + ($net eq "VDD" ? -1 : 1) * ($feeder + $feeder_spacing) / 2.0}]]
+    set strap [strap_at $net TopMetal1 $x 0]
+    set pin [odb::dbBPin_create $term]
+    odb::dbBox_create $pin [$strap getTechLayer] [$strap xMin] 0 [$strap xMax] $tap_length
+    $pin setPlacementStatus FIRM
+    puts $sources [format "%s TopMetal1 %.2f %.2f" $net [expr {([$strap xMin] + [$strap xMax]) / 2000.0}] [expr {$tap_length / 2000.0}]]
+  }
+}
+
+close $sources
+
+# CHECKS
+require_connected_supplies
+
+save_stage 2_4_grid

@@ -1,0 +1,51 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage $build/3_2_detail_place.odb
+
+# TIE CELLS
+# Flops without a reset have their reset pin tied high, so the one tie cell is split into one beside each load.
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins sg13g2_tielo/L_LO]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins sg13g2_tiehi/L_HI]
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -match_cell_footprint
+
+# SETUP REPAIR
+# Hold waits for the clock tree, where the shift constraints are read too and scan paths get their buffers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS) \
+  -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
+
+# REBUFFER CHAINS
+# Setup repair can string long chains of rebuffer cells onto a path that it then fails to fix. The chained
+# buffers are removed by name, since remove_buffers without names strips every buffer, and the path is
+# repaired again by sizing and pin swaps alone.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} continue
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [get_cells [$inst getName]]
+      break
+    }
+  }
+}
+puts "rebuffer cells in chains: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" \
+    -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
+}
+
+# LEGALISATION
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage 3_3_repair
+require_legal_macros
+require_connected_supplies 1
