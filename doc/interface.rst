@@ -79,7 +79,9 @@ others      nothing; the word is taken and dropped
 A table code for a stage that the design does not have (0x12 with two
 stages) is dropped like any other unused code. A state word is 64 bits and
 takes two writes, each with a bit mask on its half. ``map_ready`` is 0 while a
-step runs, during BIST and during a core reset.
+step runs, during BIST and during a core reset. It is also 0 for the few cycles
+in which a confirmed ring update waits for the hold rank, so that no map write
+is in flight when the configuration changes or BIST starts.
 
 Result word
 -----------

@@ -22,6 +22,11 @@ placement and timing repair. The block is **not signed off**. It has not been
 routed, and the clock tree, routing, GDS and the whole sign-off run are the
 next work. RTL freeze has not been declared.
 
+Open items are listed in signoff/pending. The netlist is about twice the
+planned size (runs/size.rst), and placed timing misses the 5% mark by
+1.3 ns on the integrators' shared multipliers, where repair strung buffer
+chains (runs/trial.rst). Six mutants survive the bench.
+
 ## Targets
 
 | Target | Limit | Measured | Source |
@@ -32,13 +37,13 @@ next work. RTL freeze has not been declared.
 | Step latency, tick to first result | recorded | 35 cycles | bench, commit 36c5355 |
 | Mutants caught, all modules | 26 of 30 | 24 of 30 | mutants, commit d136b40 (open) |
 | Mutants caught, control logic | 14 of 20 | at least 17 of 20 | mutants, commit d136b40 |
-| Cells at two stages | about 31,000 planned | see runs/size.rst | first synthesis |
+| Logic cells at two stages | about 31,000 planned (limit 62,000) | 60,947, buffers and ties aside | first synthesis, runs/size.rst |
 | SRAMs | 14 | 14 | synthesis |
-| Placed setup WNS, func, slow corner | -0.375 ns (5% mark) | see runs/README.md | trial placement |
+| Placed setup WNS, func, slow corner | -0.375 ns (5% mark) | -1.714 ns (TNS -62.5 ns), open | run trial, runs/trial.rst |
 | Clock insertion delay | at most 3.0 ns | not built yet | |
 | Static IR drop at 1.25 x peak | at most 2% | not run yet | |
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | not run yet | |
-| Utilisation over the L | 52% | see runs/README.md | floorplan |
+| Utilisation over the L | 52% | 43.9% placed, 51.9% estimated after the tree and repairs (estimate) | run trial |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
