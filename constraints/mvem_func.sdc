@@ -29,11 +29,9 @@ set_output_delay {*}$core -max 3.75 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {res_valid res_data[*]}]
 
 # SCAN INPUTS
-# scan_en is 0 in this mode, so a scan input reaches only the deselected scan pin of its chain's first flop. The
-# specification budgets scan ports in shift alone, so here each gets a bound of one core period and no hold check.
-set scan_inputs [get_ports {scan_in[*]}]
-set_max_delay 7.5 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
+# scan_en is 0 in this mode, so a scan input reaches only the deselected scan pin of its chain's first flop and
+# steers nothing. The specification budgets scan ports in shift alone, so here they are held at 0 and not timed.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # RING_CLK: RING PORTS
 set ring [at_mean_arrival ring_clk]

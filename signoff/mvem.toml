@@ -62,7 +62,7 @@ reason = "the ring loads the status snapshot once it sees the synchronised captu
 scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
-reason = "scan_en is held at 0 in func, so the scan inputs steer no flop; they carry a bound of one core period"
+reason = "scan_en is held at 0 in func, so the scan inputs steer no flop; the func constraints hold them at 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
