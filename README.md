@@ -37,6 +37,7 @@ chains (runs/trial.rst). Six mutants survive the bench and are listed below.
 | Step latency, tick to first result | recorded | 35 cycles | bench, commit 36c5355 |
 | Mutants caught, all modules | 26 of 30 | 26 of 30 | mutants, commit 29ce67c |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 | mutants, commit 29ce67c |
+| Coverage, lines and branches | 90% each | 99.2% and 98.0% | coverage, commit 85ed654 (not yet in CI) |
 | Logic cells at two stages | about 31,000 planned (limit 62,000) | 60,947, buffers and ties aside | first synthesis, runs/size.rst |
 | SRAMs | 14 | 14 | synthesis |
 | Placed setup WNS, func, slow corner | -0.375 ns (5% mark) | -1.714 ns (TNS -62.5 ns), open | run trial, runs/trial.rst |
