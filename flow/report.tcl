@@ -25,7 +25,17 @@ report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_
   > $reports/${stage}_setup_endpoints.txt
 report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack -format short \
   > $reports/${stage}_setup_short.txt
+set cells 0
+set cell_area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
 set area [open $reports/${stage}_area.txt w]
-puts $area [report_design_area]
+puts $area [format "standard cells %d, %.0f um2" $cells $cell_area]
 close $area
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt

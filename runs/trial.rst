@@ -42,14 +42,36 @@ map index's split products, 29 in the integrator's products and 11 in the
 interpolator's lanes, so every multiplier stage sits near the edge of the
 period, as the unit syntheses (5.5 to 6.0 ns before placement) foretold.
 
+A second repair run on the same RTL removed the rebuffer chains by name (323
+cells) and repaired again:
+
+==========================  =========  ========  =========
+Stage                       WNS (ns)   TNS (ns)  Hold (ns)
+==========================  =========  ========  =========
+repair, chains removed      -1.193     -53.5     -0.295
+==========================  =========  ========  =========
+
+Its worst paths are all 16 x 16 multiplies whose final adder maps as a ripple
+of nand gates (about 2 ns)::
+
+    u_integ.exponent_select         -> u_integ.exponent_product[30]             -1.19
+    u_solve[1].u_stage.out_valid    -> u_integ.boost_product[32]                -1.12
+    u_solve[0].u_stage.valid[3]     -> u_solve[0].u_stage.second_product[29]    -1.04
+    u_solve[1].u_stage.valid[5]     -> u_solve[1].u_stage.first_product[27]     -1.03
+
+Utilisation over the L after this repair is 53.1%, over the 52% target
+before the clock tree, because timing-driven placement and repair added
+about 21% of cell area.
+
 Diagnosis and next fix:
 
-- Remove the rebuffer chains after repair and repair again (a known trap of
-  the tool on this kit), which leaves about -0.3 ns on the worst path.
+- The rebuffer chains are now removed in the repair stage (run trial-2).
+- Map the multipliers' final adders as parallel-prefix adders, or split the
+  products, so that a multiply fits the stage with its operand select.
 - Drive the integrator's operand selects from their own select registers
   instead of the heavily loaded valid chain, as was done for three of the
   seven multipliers.
-- The 5% mark (-0.375 ns) was not reached in this run.
+- The 5% mark (-0.375 ns) was not reached in either run.
 
 Not run: clock tree, routing, hold repair, the whole sign-off. The figures
 rest on ideal clocks and placement parasitics, so they are estimates.

@@ -37,7 +37,7 @@ for case in unmatched unconstrained; do
 done
 expect_failure unmatched_constraint "not found" env FLOW_BUILD="$work/unmatched/flow" MODE_SDC="$work/unmatched.sdc" \
   python3 scripts/stage.py 2_1_floorplan --dir "$work/unmatched/flow" --input flow/floorplan.tcl -- $openroad flow/floorplan.tcl
-expect_failure unconstrained_endpoint "unconstrained" env FLOW_BUILD="$work/unconstrained/flow" MODE_SDC="$work/unconstrained.sdc" \
+expect_failure unconstrained_endpoint "unconstrained endpoint" env FLOW_BUILD="$work/unconstrained/flow" MODE_SDC="$work/unconstrained.sdc" \
   python3 scripts/stage.py 2_1_floorplan --dir "$work/unconstrained/flow" --input flow/floorplan.tcl -- $openroad flow/floorplan.tcl
 
 # LAYOUT

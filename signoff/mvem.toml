@@ -76,5 +76,5 @@ reason = "flops are replaced by their scan twins at the floorplan and stitched i
 mode = "func"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal1", 9.0, 316.26], ["TopMetal1", 9.0, 948.78], ["TopMetal1", 9.0, 1581.30], ["TopMetal1", 477.96, 10.0], ["TopMetal1", 1451.88, 10.0]]
-sources.VSS = [["TopMetal1", 27.0, 316.26], ["TopMetal1", 27.0, 948.78], ["TopMetal1", 27.0, 1581.30], ["TopMetal1", 495.96, 10.0], ["TopMetal1", 1469.88, 10.0]]
+sources.VDD = [["TopMetal1", 11.80, 386.82], ["TopMetal1", 11.80, 1160.46], ["TopMetal1", 11.80, 1934.10], ["TopMetal1", 570.36, 10.00], ["TopMetal1", 1729.08, 10.00]]
+sources.VSS = [["TopMetal1", 29.80, 386.82], ["TopMetal1", 29.80, 1160.46], ["TopMetal1", 29.80, 1934.10], ["TopMetal1", 588.36, 10.00], ["TopMetal1", 1747.08, 10.00]]

@@ -24,8 +24,7 @@ next work. RTL freeze has not been declared.
 
 The netlist is about twice the
 planned size (runs/size.rst), and placed timing misses the 5% mark by
-1.3 ns on the integrators' shared multipliers, where repair strung buffer
-chains (runs/trial.rst). Six mutants survive the bench and are listed below.
+0.8 ns on the shared multipliers' ripple final adders (runs/trial.rst). Six mutants survive the bench and are listed below.
 
 ## Targets
 
@@ -40,11 +39,11 @@ chains (runs/trial.rst). Six mutants survive the bench and are listed below.
 | Coverage, lines and branches | 90% each | 99.2% and 98.0% | coverage, commit 85ed654 (not yet in CI) |
 | Logic cells at two stages | about 31,000 planned (limit 62,000) | 60,947, buffers and ties aside | first synthesis, runs/size.rst |
 | SRAMs | 14 | 14 | synthesis |
-| Placed setup WNS, func, slow corner | -0.375 ns (5% mark) | -1.714 ns (TNS -62.5 ns), open | run trial, runs/trial.rst |
+| Placed setup WNS, func, slow corner | -0.375 ns (5% mark) | -1.193 ns (TNS -53.5 ns), open | run trial-2, runs/trial.rst |
 | Clock insertion delay | at most 3.0 ns | not built yet | |
 | Static IR drop at 1.25 x peak | at most 2% | not run yet | |
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | not run yet | |
-| Utilisation over the L | 52% | 43.9% placed, 51.9% estimated after the tree and repairs (estimate) | run trial |
+| Utilisation over the L | 52% | 53.1% after placement and repair, open | run trial-2 |
 
 Surviving mutants, each still to be answered by a better test: a carried b bit
 in solve stage 1 (`coefficient_b_3[8]`), the unreset first stage of the
