@@ -96,7 +96,7 @@ detail_route: global_route
 	  --output $(FLOW_BUILD)/5_2_detail_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 eco: detail_route
-	@$(STAGE) 5_3_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE' \
+	@$(STAGE) 5_3_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
 	  --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_3_eco.odb -- \
 	  $(OPENROAD) flow/eco.tcl
 

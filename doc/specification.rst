@@ -457,6 +457,12 @@ corner, results on the south edge, and the ring, step tick, clock, resets and
 test ports on the west edge. Each pin lies wholly inside the die and
 outside the notch.
 
+Signals route on Metal1 to TopMetal1. Metal4 over an SRAM holds only the
+macro's supply pins and blockages, so it is obstructed there, and nets cross
+the macros on Metal5 and TopMetal1. TopMetal1 tracks are laid at 3.28 um,
+its width plus spacing, in place of the kit's 2.28 um pitch, which allows
+more wires than the spacing rule does.
+
 Power grid
 ----------
 

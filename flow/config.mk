@@ -50,6 +50,8 @@ export FEEDER_BAND = 36
 export CELL_GRID_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 export TRACK_PITCH_X = 0.48
 export TRACK_PITCH_Y = 0.42
+export TOP_TRACK_PITCH = 3.28
+export TOP_TRACK_OFFSET = 1.64
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -91,9 +93,6 @@ export REPAIR_TNS = 100
 export MAX_UTILIZATION = 70
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
-# Setup misses by about 1.5 ns on the depth of the multiply stages, which sizing on a routed block cannot
-# recover, so the routed ECO mends hold alone until the RTL closes setup.
-export ECO_REPAIR_SETUP = 0
 
 # CTS
 export CTS_CLUSTER_SIZE = 8
@@ -111,6 +110,7 @@ export INSERTION_DELAY_LIMIT = 3.0
 # GLOBAL ROUTE
 export ROUTING_ADJUSTMENTS = Metal1 0.8 Metal2 0.3 Metal3 0.3 Metal4 0 Metal5 0 TopMetal1 0
 export CONGESTION_ITERATIONS = 15
+export MACRO_OBSTRUCTION_LAYERS = Metal4
 export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 5
 export ANTENNA_MARGIN = 10
@@ -118,3 +118,8 @@ export ANTENNA_MARGIN = 10
 # DETAILED ROUTE
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# ECO
+# The routed block still misses setup on the interpolator lanes, where a gate drives a long wire into the
+# next stage's register, so the ECO rebuffers and resizes for setup as well as hold.
+export ECO_REPAIR_SETUP = 1

@@ -114,6 +114,14 @@ foreach name $::env(CELL_GRID_LAYERS) {
   make_tracks $name -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
 }
 
+# The platform's TopMetal1 pitch of 2.28 um is closer than the layer's width and spacing (1.64 um each) allow, so
+# global routing counted 44% more wires there than detailed routing could place. Its tracks are made at width
+# plus spacing.
+set grid [$block findTrackGrid [$tech findLayer TopMetal1]]
+odb::dbTrackGrid_destroy $grid
+make_tracks TopMetal1 -x_offset $::env(TOP_TRACK_OFFSET) -x_pitch $::env(TOP_TRACK_PITCH) \
+  -y_offset $::env(TOP_TRACK_OFFSET) -y_pitch $::env(TOP_TRACK_PITCH)
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # NOTCH

@@ -12,6 +12,18 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# MACRO OBSTRUCTIONS
+# Metal4 over an SRAM holds only the macro's supply pins and blockages, in gaps too narrow for a wire, but global
+# routing counted tracks there and sent nets across. Detailed routing then left most of its violations over the
+# macros, shorted to the supply pins, so Metal4 is obstructed over every SRAM.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach name $::env(MACRO_OBSTRUCTION_LAYERS) {
+    odb::dbObstruction_create $block [$tech findLayer $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # CLOCK TRUNK
 # The router keeps every clock net between tree buffers on the clock layers, which crowded Metal5 and TopMetal1
 # beside the macros. Only the trunk, from clk through the root buffer to the first buffer level, stays a clock
