@@ -1788,6 +1788,9 @@ module mvem_tb;
     int offsets [$];
     int offset;
     realtime capture_time;
+    int phases;
+    int lag;
+    int first_lag;
 
     start_case("traffic");
     if (step_count < 3)
@@ -1946,6 +1949,59 @@ module mvem_tb;
       if (offset == 40 && leaving != (status_word(pre_steps, pre_overruns, pre_capped, 1'b0) & low_mask(STATUS_BITS)))
         fail($sformatf("capture finished before a core reset read %h", leaving));
     end
+
+    // capture raised inside a core reset, released at each clk edge of three ring periods
+    phases = int'(3.0 * RING_PERIOD / period);
+    for (int phase = 0; phase < phases; phase++) begin
+      capture_in_reset(phase, lag);
+      if (phase == 0)
+        first_lag = lag;
+      else if (lag != first_lag)
+        fail($sformatf("capture held over a core reset ended %0d ring edges after the acknowledge, %0d at phase 0",
+                       lag, first_lag));
+    end
+  endtask
+
+  function automatic realtime ring_edge_after(realtime moment);
+    return RING_START + RING_PERIOD * $ceil((moment - RING_START) / RING_PERIOD);
+  endfunction
+
+  // The core answers a capture that waited through its reset as one raised just
+  // as it leaves the reset, with the acknowledge at release edge 6. The ring
+  // then takes the same number of its edges to finish at every phase of the
+  // release. Returns that number, counted from the first ring edge after the
+  // acknowledge rises.
+  task automatic capture_in_reset(int phase, output int lag);
+    realtime release_time;
+    realtime acknowledge_edge;
+    logic [135:0] leaving;
+
+    wait_ring_quiet(400);
+    align_core();
+    rst_n = 1'b0;
+    forget_core_state();
+    wait_cycles(4);
+
+    align_ring();
+    ring_capture = 1'b1;
+    @(ring_done);
+    ring_capture = 1'b0;
+    if (!ring_busy)
+      fail("ring_busy did not rise on a capture during a core reset");
+
+    // every third ring edge has the same clk phase
+    release_time = RING_START + 3.0 * RING_PERIOD * $ceil(($realtime + RING_PERIOD - RING_START) / (3.0 * RING_PERIOD))
+                   + phase * period;
+    wait_core_time(release_time);
+    rst_n = 1'b1;
+    acknowledge_edge = ring_edge_after($realtime + period / 2.0 + 5.0 * period);
+    wait_ring_quiet(400);
+    lag = int'((ring_rise_time - acknowledge_edge) / RING_PERIOD);
+
+    ring_shift_word('0, STATUS_BITS, leaving);
+    leaving &= low_mask(STATUS_BITS);
+    if (leaving != (status_word(0, 0, 0, 1'b0) & low_mask(STATUS_BITS)))
+      fail($sformatf("capture held over a core reset read %h, expected a valid snapshot of zero counts", leaving));
   endtask
 
   // RING RESET

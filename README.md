@@ -50,7 +50,7 @@ sign-off run.
 | Surge issue (`surge_issue_cycles`) | 128 by the specification's issue rate (no maximum in the limits) | 128 (512 - 2 x 192), no idle slot | bench, commit 8fe54dd |
 | Step latency, tick to first result | recorded | 35 cycles | bench, commit 8fe54dd |
 | Bench on the synthesised and scan-inserted netlists, memory BIST included | every run | 22 of 22 | gatesim on the clock-tree database, run first-pass |
-| Mutants caught, all modules | 26 of 30 | 26 of 30 | mutants, commit 8fe54dd |
+| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, bench of this commit on the RTL of 8fe54dd |
 | Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, commit 8fe54dd |
 | Coverage, lines and branches | 90% each | 99.2% and 98.6% | coverage, commit 8fe54dd |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 62,038 | synthesis of commit 8fe54dd (56,966 at f25f721, which the sign-off size check passed) |
@@ -65,20 +65,34 @@ sign-off run.
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | not run: no routed database | |
 | Utilisation over the L | 52% | 51.72% after global route | own script, run second-pass |
 
-Surviving mutants, each still to be answered by a better test (draw of the
-current RTL): the unreset first stage of the capture request synchroniser,
-the sequencer's `state_due` without reset, the map index's `solve_valid`
-without reset, the integrator's turbine efficiency load condition, bit 12
-of the integrator's carried exhaust pressure at entry 60, the integrator's
-turbine flow chain shifting without its valid bit, and bit 5 of solve
-stage 0's `iterate_4` inverted on its load. The last flips back on the next
-load before the value is read, which no proof has confirmed.
+Surviving mutants (draw of the current RTL). The unreset first stage of the
+capture request synchroniser is now caught: a capture raised inside a core
+reset, released at each clk phase of three ring periods, must finish the
+same number of ring edges after its acknowledge. Six survive, each judged
+unobservable at the ports by argument and by port traces of every bench run
+(and two randomised runs at 20 seeds), which is not a proof:
+
+- bit 12 of the integrator's carried exhaust pressure at entry 60, and bit 5
+  of solve stage 0's `iterate_4`, inverted on load: each register is loaded
+  once and read two edges later, so the inversion applies twice and cancels;
+- the sequencer's `state_due` and the map index's `solve_valid` without
+  reset: the only change is one load, at the first edge of a reset, into data
+  registers that every issue reloads before they are read;
+- the integrator's turbine efficiency load condition: the result holds for
+  two cycles, so the late load takes the same value before it is used;
+- the turbine flow chain shifting without its valid bit: the wrong value
+  reaches only the turbine flow of state word 1, which nothing reads.
 
 Known weaknesses: the compressor, turbine and throttle flows of state word 1
 are written back but never read, by the model or at a port, so a fault in
 their write-back cannot be seen. Removing the first-issue wait on map
 writes is not caught, because such a write lands before the first state
 read anyway.
+A ring load that coincides with the snapshot reload after a minimum-length
+core reset (three cycles) may be marked valid with a torn snapshot: the
+ring samples the acknowledge one ring edge before the load, and the reload
+comes 45 ns after the acknowledge falls, less than one ring period. This was
+found by reasoning and has not been shown in simulation.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
