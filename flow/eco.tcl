@@ -60,8 +60,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 if {$setup_misses && $::env(ECO_REPAIR_SETUP)} {
+  # On the routed block, rebuffering stopped with RSZ-0074 (no tree from the saved guides) and buffer removal
+  # crashed in the same tree code, so setup is mended by sizing and pin swaps alone.
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-    -match_cell_footprint
+    -match_cell_footprint -sequence sizeup,swap
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -match_cell_footprint
