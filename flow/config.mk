@@ -117,9 +117,13 @@ export ANTENNA_MARGIN = 10
 
 # DETAILED ROUTE
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export DETAILED_ROUTE_END_ITERATION = 64
+# In run third-pass the markers fell to 19 by iteration 21 and no later iteration removed one, at 3 to 4 minutes
+# an iteration, so the router stops at 24 and leaves what remains to the sign-off report.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # ECO
 # The routed block still misses setup on the interpolator lanes, where a gate drives a long wire into the
 # next stage's register, so the ECO rebuffers and resizes for setup as well as hold.
 export ECO_REPAIR_SETUP = 1
+# The ECO routes only the nets that it touched, which settle in the first iterations.
+export ECO_ROUTE_END_ITERATION = 8

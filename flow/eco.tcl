@@ -29,8 +29,11 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-if {!$setup_misses && !$hold_misses} {
-  puts "eco: no setup or hold miss, the routed database is kept as it is"
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical_misses slew and capacitance misses"
+
+if {!$setup_misses && !$hold_misses && !$electrical_misses} {
+  puts "eco: no setup, hold or electrical miss, the routed database is kept as it is"
   save_stage 5_3_eco
   return
 }
@@ -59,6 +62,18 @@ foreach net [$block getNets] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# ELECTRICAL
+# Global routing left a clock gate enable of the map index at 3.7 ns of slew behind a nand4_1 and a 1 mm wire,
+# which its own repair did not buffer. A repair on placement estimates does, and it avoids the tree from the
+# saved guides that stopped rebuffering here (RSZ-0074).
+if {$electrical_misses} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $build/5_3_eco_input.spef
+  }
+}
 if {$setup_misses && $::env(ECO_REPAIR_SETUP)} {
   # On the routed block, rebuffering stopped with RSZ-0074 (no tree from the saved guides) and buffer removal
   # crashed in the same tree code, so setup is mended by sizing and pin swaps alone.
@@ -103,7 +118,7 @@ global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestio
 
 # ROUTE AND FILL
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

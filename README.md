@@ -17,24 +17,21 @@ and the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 ## State
 
 The block is **not signed off**, and RTL freeze has not been declared. The
-flow is written from synthesis to GDS and hand-off views. On the floorplan of
-commit 9dc8c3f, with the state banks at the top of the north arm and the
-column under the neck of the L left open, global routing after the clock
-tree ends without overflow (run second-pass, runs/second_pass.rst).
-Detailed routing then did not converge (1,051 violations after eight
-iterations) and was stopped, so there is no routed database, GDS or whole
-sign-off run on a routed block yet. Most of the violations lie over SRAMs,
-where global routing sent nets across the macros' supply pins and straps
-on Metal4 to TopMetal1. Every
-miss stands in signoff/pending.
+flow is written from synthesis to GDS and hand-off views. Run third-pass
+(runs/third_pass.rst) took the RTL of commit 8fe54dd, in which every
+multiply starts from a register, through the clock tree, global routing
+with no overflow, and detailed routing. With Metal4 obstructed over the
+SRAMs and TopMetal1 tracks at the layer's real pitch, detailed routing ends
+with 26 violations after 24 iterations (run second-pass was left with 1,051
+over the SRAMs): 22 spacing steps at result pins whose centres fall between
+Metal2 tracks and 4 shorts at supply via stacks. The ECO stops on
+non-orthogonal wires (DRT-1010) in its detailed route, so GDS and the whole
+sign-off run have not yet been made on a routed block, and every sign-off
+item stays open in signoff/pending.
 
-That run used the RTL of commit f25f721, whose setup misses by 1.5 ns after
-the tree on 16 x 16 products behind operand multiplexers. Commit 8fe54dd
-starts every multiply from a register: placement repair then misses by
-0.417 ns, on the interpolator's fraction register, which has not yet been
-through the tree or routing. The RTL freeze waits for that layout. The
-netlist is about twice the plan's estimate of 31,000 cells (runs/size.rst,
-runs/booth.rst).
+Setup misses by 0.547 ns after the tree and by 1.581 ns at global route
+(estimates), on the interpolator's product registers. The netlist is about
+twice the plan's estimate of 31,000 cells (runs/size.rst, runs/booth.rst).
 
 The IR sources in signoff/mvem.toml are the grid's taps on the outline that
 the current RTL gives (2376.96 x 2381.40 um). `make check-sources` compares
@@ -55,15 +52,15 @@ sign-off run.
 | Coverage, lines and branches | 90% each | 99.2% and 98.6% | coverage, commit 8fe54dd |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 62,038 | synthesis of commit 8fe54dd (56,966 at f25f721, which the sign-off size check passed) |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.417 ns placed (commit 8fe54dd); -1.510 ns after the tree, -2.045 ns at global route (RTL f25f721) (estimates) | scratch build of 8fe54dd; run second-pass |
-| Hold, both corners | 0 | +0.154 ns slow, +0.050 ns fast after the tree; -0.151 and -0.282 ns at global route (estimates) | run second-pass |
-| Clock insertion delay | at most 3.0 ns | 2.27 ns, skew 0.69 ns (flow's report, placement estimate) | run second-pass |
-| Reset to SRAM enable paths | 0 | -0.449 ns at global route | own script, run second-pass |
-| Global route overflow | 0 | 0 | run second-pass |
-| Detailed route violations | 0 | 1,051 after iteration 8, stopped | run second-pass |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.444 ns placed, -0.547 ns after the tree, -1.581 ns at global route (estimates) | run third-pass (RTL 8fe54dd) |
+| Hold, both corners | 0 | +0.096 ns slow, +0.050 ns fast after the tree; -0.126 and -0.286 ns at global route (estimates) | run third-pass |
+| Clock insertion delay | at most 3.0 ns | 2.50 ns, skew 0.94 ns after the tree; 2.45 ns, skew 0.82 ns at global route (flow's report, estimates) | run third-pass |
+| Reset to SRAM enable paths | 0 | -0.629 ns at global route (placement parasitics) | own script, run third-pass |
+| Global route overflow | 0 | 0 | run third-pass |
+| Detailed route violations | 0 | 26 after iteration 24 (22 at result pins, 4 at supply via stacks) | run third-pass |
 | Static IR drop at 1.25 x peak | at most 2% | not run: no routed database | |
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | not run: no routed database | |
-| Utilisation over the L | 52% | 51.72% after global route | own script, run second-pass |
+| Utilisation over the L | 52% | 50.08% after global route | own script, run third-pass |
 
 Surviving mutants (draw of the current RTL). The unreset first stage of the
 capture request synchroniser is now caught: a capture raised inside a core

@@ -9,5 +9,6 @@
 | [first-pass](first_pass.rst) | d5d00d9 | clock tree; global route failed | -1.191 | -48.1 | +0.071 | 394 | not routed | 1,328,629 | 53.51% after the tree |
 | [second-pass](second_pass.rst) | RTL f25f721, flow 921fb87 | global route; detailed route stopped (1,051 violations after iteration 8) | -1.510 after the tree, -2.045 at global route | -94.6, -373.3 | +0.154 after the tree, -0.151 at global route | 0 | not finished | 1,328,017 | 51.72% after global route |
 | [operands](second_pass.rst) | 8fe54dd (scratch build) | timing repair | -0.417 | -2.38 | -0.172 | not routed | not routed | 1,220,641 | not measured |
+| [third-pass](third_pass.rst) | RTL 8fe54dd, flow 30d52c7 (router capped at 24 iterations) | detailed route, 26 violations; ECO stopped on DRT-1010 | -0.547 after the tree, -1.581 at global route | -2.9, -229.0 | +0.096 after the tree, -0.126 at global route | 0 | 26 router markers | 1,286,834 (cells at global route) | 50.08% after global route |
 
 [size.rst](size.rst) records the first synthesis at one, two and three solve stages.
