@@ -92,12 +92,12 @@ global_route: shift_hold
 
 detail_route: global_route
 	@$(STAGE) 5_2_detail_route --section 'flow/config.mk:GLOBAL ROUTE,DETAILED ROUTE,PLACEMENT' \
-	  --input $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl $(CLOCKED) \
+	  --input $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl $(CLOCKED) \
 	  --output $(FLOW_BUILD)/5_2_detail_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 eco: detail_route
 	@$(STAGE) 5_3_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
-	  --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_3_eco.odb -- \
+	  --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_3_eco.odb -- \
 	  $(OPENROAD) flow/eco.tcl
 
 FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .lef .def $(foreach corner,$(CORNERS),_$(corner).spef))
@@ -190,8 +190,9 @@ SIGNOFF_OUT = build/signoff-full
 SIGNOFF_STEPS = check-sources signoff-run check-assertions check-xprop check-scan check-clock-tree check-reset-paths \
   check-utilisation check-power-final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 signoff-run: layout
-	signoff run signoff/mvem.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/mvem.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 check-power-final:
 	bash scripts/check_power.sh $(ROUTED_DB) $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/em_excerpt.rst

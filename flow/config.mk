@@ -122,8 +122,6 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_END_ITERATION = 24
 
 # ECO
-# The routed block still misses setup on the interpolator lanes, where a gate drives a long wire into the
-# next stage's register, so the ECO rebuffers and resizes for setup as well as hold.
-export ECO_REPAIR_SETUP = 1
-# The ECO routes only the nets that it touched, which settle in the first iterations.
-export ECO_ROUTE_END_ITERATION = 8
+# The routed block still misses setup on the interpolator lanes, hold at the fast corner and slew on a few long
+# nets, so the ECO repairs them on extracted parasitics and routes the block again.
+export ECO_REPAIR = 1

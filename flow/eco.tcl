@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
+source $::env(FLOW_DIR)/routing.tcl
 load_clocked_stage $build/5_2_detail_route.odb
 set block [ord::get_db_block]
 set reports $build/reports
@@ -32,31 +33,12 @@ foreach corner $::env(CORNERS) {
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical_misses slew and capacitance misses"
 
-if {!$setup_misses && !$hold_misses && !$electrical_misses} {
-  puts "eco: no setup, hold or electrical miss, the routed database is kept as it is"
-  save_stage 5_3_eco
-  return
-}
-
-# NETLIST BEFORE
-# Each instance's master and place, and each net's pins, so that the nets that the repair touches can be found.
-proc instance_state {} {
-  set state [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-  }]]
-}
-set instances_before [instance_state]
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [net_pins $net]
+# Extraction has joined each net's wires into ordered paths, which the detailed router's reader (and the DRC
+# check built on it) misreads at turns, so the routed database is copied rather than saved again.
+if {!$::env(ECO_REPAIR) || (!$setup_misses && !$hold_misses && !$electrical_misses)} {
+  puts "eco: no repair, the routed database is kept as it is"
+  file copy -force $build/5_2_detail_route.odb $build/5_3_eco.odb
+  exit
 }
 
 # REPAIR
@@ -74,60 +56,34 @@ if {$electrical_misses} {
     read_spef -corner $corner $build/5_3_eco_input.spef
   }
 }
-if {$setup_misses && $::env(ECO_REPAIR_SETUP)} {
-  # On the routed block, rebuffering stopped with RSZ-0074 (no tree from the saved guides) and buffer removal
-  # crashed in the same tree code, so setup is mended by sizing and pin swaps alone.
+
+# TIMING
+# Rebuffering stopped with RSZ-0074 (no tree from the saved guides) and buffer removal crashed in the same tree
+# code, so setup is mended by sizing and pin swaps alone.
+if {$setup_misses} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-    -match_cell_footprint -sequence sizeup,swap
+    -sequence sizeup,swap
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-  -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-# TOUCHED NETS
-# A net whose pins changed, or whose cells were resized or moved, loses its wires and is routed again.
-set instances_after [instance_state]
-set touched [dict create]
+# ROUTE AGAIN
+# A router started on a saved routed database routes every net again over the old wires, and it misreads the
+# ordered paths left by extraction (DRT-1010). Every signal net therefore loses its wires, and the repaired
+# block is routed afresh from its global routes.
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [[$iterm getInst] getName]
-      if {![dict exists $instances_before $inst] ||
-          [dict get $instances_before $inst] ne [dict get $instances_after $inst]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-
-# ROUTE AND FILL
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -or_seed $::env(OR_SEED) \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set antenna_nets [check_antennas -report_file $reports/5_3_eco_antennas.txt]
-set markers [llength [lsearch -all [split [exec cat $reports/5_3_eco_drc.rpt] \n] "violation type:*"]]
-puts "eco: $markers DRC markers, $antenna_nets antenna nets"
-
-save_stage 5_3_eco
-require_connected_supplies 1
-if {$markers || $antenna_nets} {
-  error "eco leaves $markers DRC markers and $antenna_nets antenna nets"
-}
+set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -or_seed $::env(OR_SEED) \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_options
+repair_antenna_nets $route_options
+summarise_route 5_3_eco $reports/5_3_eco_drc.rpt
