@@ -52,12 +52,15 @@ def number(text, where):
 
 # TECHNOLOGY
 def read_lef(path):
-    """Routing and cut layers in order, with their DC current density limits (mA/um of width, mA per cut)."""
+    """Routing and cut layers in order, with their DC current density limits (mA/um of width, mA per cut), and
+    the area (pF/um2) and edge (pF/um) capacitance of each routing layer that gives both."""
     if not path.is_file():
         raise CheckError(f"missing technology LEF {path}")
     layers = []
     limits = {}
     kinds = {}
+    area = {}
+    edge = {}
     current = None
     for line in path.read_text().splitlines():
         words = line.split("#")[0].split()
@@ -73,7 +76,12 @@ def read_lef(path):
                 layers.append(current)
         elif current is not None and words[0] == "DCCURRENTDENSITY" and len(words) >= 3 and words[1] == "AVERAGE":
             limits[current] = number(words[2].rstrip(";"), f"{path}: {current} DCCURRENTDENSITY")
-    return layers, kinds, limits
+        elif current is not None and words[0] == "CAPACITANCE" and len(words) >= 3 and words[1] == "CPERSQDIST":
+            area[current] = number(words[2].rstrip(";"), f"{path}: {current} CPERSQDIST")
+        elif current is not None and words[0] == "EDGECAPACITANCE" and len(words) >= 2:
+            edge[current] = number(words[1].rstrip(";"), f"{path}: {current} EDGECAPACITANCE")
+    capacitance = {layer: (area[layer], edge[layer]) for layer in area if layer in edge}
+    return layers, kinds, limits, capacitance
 
 
 def read_layer_capacitance(path):
@@ -216,7 +224,7 @@ def main():
             say("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
         say(rule)
 
-    layers, kinds, density = read_lef(args.lef)
+    layers, kinds, density, lef_capacitance = read_lef(args.lef)
     cut_between = {}
     for index, layer in enumerate(layers[1:-1], start=1):
         if kinds[layer] == "CUT" and kinds[layers[index - 1]] == "ROUTING" and kinds[layers[index + 1]] == "ROUTING":
@@ -293,6 +301,8 @@ def main():
                                                    if kind not in ("wire", "via", "wire across shapes")))
 
     # CLOCK TRUNKS
+    # The platform's RC settings leave out TopMetal1, so a trunk wire there takes the LEF's area and edge
+    # capacitance at its drawn width.
     capacitance = read_layer_capacitance(args.rc)
     design = json.loads(args.design.read_text())
     periods = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
@@ -316,9 +326,14 @@ def main():
         wire_cap = 0.0
         for row in rows:
             if row[3] == "wire":
-                if row[4] not in capacitance:
-                    raise CheckError(f"no capacitance for {row[4]} in {args.rc}")
-                wire_cap += number(row[6], f"trunk {net}") * capacitance[row[4]]
+                length = number(row[6], f"trunk {net}")
+                if row[4] in capacitance:
+                    wire_cap += length * capacitance[row[4]]
+                elif row[4] in lef_capacitance:
+                    area, edge = lef_capacitance[row[4]]
+                    wire_cap += length * (area * number(row[5], f"trunk {net}") + 2 * edge)
+                else:
+                    raise CheckError(f"no capacitance for {row[4]} in {args.rc} or {args.lef}")
         total = pin_cap + wire_cap
         current = total * args.supply * frequency * 1e-3
         worst = (0.0, "-")

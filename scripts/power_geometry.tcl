@@ -110,32 +110,48 @@ foreach trunk $trunks {
     }
     set pin_cap [expr {$pin_cap + [get_property [lindex $pin 0] capacitance]}]
   }
+  # Wires and vias are read by walking the wire's path, which the Tcl interface gives no shape iterator for.
   set wire [$net getWire]
   set shapes 0
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+    set ndr [$net getNonDefaultRule]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer NULL
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode <= $odb::dbWireDecoder_VWIRE} {
+        set layer [$decoder getLayer]
+        set last {}
+      } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $last] && $point ne $last} {
+          set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / $dbu}]
+          set width [$layer getWidth]
+          if {$ndr ne "NULL" && [$ndr getLayerRule $layer] ne "NULL"} {
+            set width [[$ndr getLayerRule $layer] getWidth]
+          }
+          puts $trunk_file [format "%s,%s,%s,wire,%s,%.3f,%.3f,0,%.6f" $name $port $rule [$layer getName] \
+            [expr {$width / $dbu}] $length $pin_cap]
+          incr shapes
         }
+        set last $point
+      } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
         set cuts [dict create]
         foreach box [$via getBoxes] {
           if {[[$box getTechLayer] getType] eq "CUT"} {
             dict incr cuts [[$box getTechLayer] getName]
           }
         }
-        dict for {layer count} $cuts {
-          puts $trunk_file [format "%s,%s,%s,via,%s,0,0,%d,%.6f" $name $port $rule $layer $count $pin_cap]
+        dict for {cut count} $cuts {
+          puts $trunk_file [format "%s,%s,%s,via,%s,0,0,%d,%.6f" $name $port $rule $cut $count $pin_cap]
         }
-      } else {
-        set width [expr {min([$shape getDX], [$shape getDY]) / $dbu}]
-        set length [expr {max([$shape getDX], [$shape getDY]) / $dbu}]
-        puts $trunk_file [format "%s,%s,%s,wire,%s,%.3f,%.3f,0,%.6f" $name $port $rule \
-          [[$shape getTechLayer] getName] $width $length $pin_cap]
+        set layer [expr {$layer eq [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer]}]
+        incr shapes
       }
-      incr shapes
     }
+    $decoder -delete
   }
   if {$shapes == 0} {
     puts $trunk_file [format "%s,%s,%s,unrouted,,0,0,0,%.6f" $name $port $rule $pin_cap]
