@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![placement after global routing, run second-pass](runs/second_pass/global_route.png)
+![final layout, run third-pass-final](runs/fourth_pass/third_pass_final.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -16,22 +16,32 @@ and the plan reviews in [doc/design_review.rst](doc/design_review.rst).
 
 ## State
 
-The block is **not signed off**, and RTL freeze has not been declared. The
-flow is written from synthesis to GDS and hand-off views. Run third-pass
-(runs/third_pass.rst) took the RTL of commit 8fe54dd, in which every
-multiply starts from a register, through the clock tree, global routing
-with no overflow, and detailed routing. With Metal4 obstructed over the
-SRAMs and TopMetal1 tracks at the layer's real pitch, detailed routing ends
-with 26 violations after 24 iterations (run second-pass was left with 1,051
-over the SRAMs): 22 spacing steps at result pins whose centres fall between
-Metal2 tracks and 4 shorts at supply via stacks. The ECO stops on
-non-orthogonal wires (DRT-1010) in its detailed route, so GDS and the whole
-sign-off run have not yet been made on a routed block, and every sign-off
-item stays open in signoff/pending.
+The block is **not signed off**. The flow runs from synthesis to GDS and
+hand-off views, and the whole sign-off has been run once on a routed block:
+run third-pass-final (runs/fourth_pass.rst) took run third-pass's detailed
+route (RTL 8fe54dd) through the final database, GDS and `signoff run`
+without an ECO repair. Bench, coverage, mutants, equivalence to the RTL,
+netlist simulation with memory BIST, crossings, LVS, static IR and power
+pass there. Setup misses by 2.617 ns on the interpolator lanes, hold by
+0.161 ns, recovery by 0.148 ns, and slew, capacitance, clock slew, routing
+and DRC are open in signoff/pending with their figures. The own IR and EM
+script passes drop (1.46% and 1.51% at 1.25 x peak) and fails Metal1 rail
+current, because the sign-off run's power is 166 mW against the plan's
+first estimate of 85 mW.
 
-Setup misses by 0.547 ns after the tree and by 1.581 ns at global route
-(estimates), on the interpolator's product registers. The netlist is about
-twice the plan's estimate of 31,000 cells (runs/size.rst, runs/booth.rst).
+The ECO now repairs on extracted parasitics and routes the whole block
+again, because the router can't route incrementally from a saved database.
+Run fourth-pass (the same route through that ECO) ended its second route
+with 22 router markers; its whole sign-off run had not finished when these
+notes were written.
+
+RTL freeze is declared at commit 8fe54dd. Later RTL changes need a reason
+from a report, a review or a failing test. The frozen RTL gives 86,895
+placed cells of 1,288,130 um2 and 14 SRAMs of 780,223 um2 in run
+third-pass-final, 50.11% of the L core of the 2376.96 x 2381.40 um die;
+52% would need a die of 2333.90 x 2338.26 um (`make check-utilisation`).
+The netlist is about twice the plan's estimate of 31,000 cells
+(runs/size.rst, runs/booth.rst).
 
 The IR sources in signoff/mvem.toml are the grid's taps on the outline that
 the current RTL gives (2376.96 x 2381.40 um). `make check-sources` compares
@@ -46,21 +56,23 @@ sign-off run.
 | Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | bench, commit 8fe54dd |
 | Surge issue (`surge_issue_cycles`) | 128 by the specification's issue rate (no maximum in the limits) | 128 (512 - 2 x 192), no idle slot | bench, commit 8fe54dd |
 | Step latency, tick to first result | recorded | 35 cycles | bench, commit 8fe54dd |
-| Bench on the synthesised and scan-inserted netlists, memory BIST included | every run | 22 of 22 | gatesim on the clock-tree database, run first-pass |
+| Bench on the synthesised and final netlists, memory BIST included | every run | 22 of 22 | gatesim, run third-pass-final |
 | Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, bench of this commit on the RTL of 8fe54dd |
 | Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, commit 8fe54dd |
 | Coverage, lines and branches | 90% each | 99.2% and 98.6% | coverage, commit 8fe54dd |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 62,038 | synthesis of commit 8fe54dd (56,966 at f25f721, which the sign-off size check passed) |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.444 ns placed, -0.547 ns after the tree, -1.581 ns at global route (estimates) | run third-pass (RTL 8fe54dd) |
-| Hold, both corners | 0 | +0.096 ns slow, +0.050 ns fast after the tree; -0.126 and -0.286 ns at global route (estimates) | run third-pass |
-| Clock insertion delay | at most 3.0 ns | 2.50 ns, skew 0.94 ns after the tree; 2.45 ns, skew 0.82 ns at global route (flow's report, estimates) | run third-pass |
-| Reset to SRAM enable paths | 0 | -0.629 ns at global route (placement parasitics) | own script, run third-pass |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.617 ns, TNS -258.2 ns, extracted (-0.547 ns after the tree, -1.581 ns at global route, estimates) | sign-off, run third-pass-final (RTL 8fe54dd) |
+| Hold, both corners | 0 | -0.161 ns slow, -0.127 ns fast, extracted | sign-off, run third-pass-final |
+| Clock insertion delay | at most 3.0 ns | 2.73 ns, skew 0.74 ns over registers and SRAM clock pins, extracted | own script, run third-pass-final |
+| Reset to SRAM and clock gate enable paths | 0 | -1.65 ns, extracted | own script, run third-pass-final |
 | Global route overflow | 0 | 0 | run third-pass |
-| Detailed route violations | 0 | 26 after iteration 24 (22 at result pins, 4 at supply via stacks) | run third-pass |
-| Static IR drop at 1.25 x peak | at most 2% | not run: no routed database | |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | not run: no routed database | |
-| Utilisation over the L | 52% | 50.08% after global route | own script, run third-pass |
+| Detailed route violations | 0 | 26 after iteration 24 (run third-pass); 22 after the ECO's second route (run fourth-pass) | router |
+| DRC on GDS | 0 | M2.b 8, M3.b 1; minimum area 74,697 from ordered wires (see runs/fourth_pass.rst) | sign-off, run third-pass-final |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off, run third-pass-final |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.46%, VSS 1.51% (166 mW at peak) | own script on the sign-off run's files, run third-pass-final |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.54 times (390 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10 | own script, run third-pass-final |
+| Utilisation over the L | 52% | 50.11% (52% needs 2333.90 x 2338.26 um) | own script, run third-pass-final |
 
 Surviving mutants (draw of the current RTL). The unreset first stage of the
 capture request synchroniser is now caught: a capture raised inside a core
