@@ -89,9 +89,8 @@ The project's own scripts on the same database:
 - ``make check-scan``: all eight chains flushed, 0 bits wrong.
 - ``make check-reset-paths``: fails at -1.65 ns into the map index clock gate
   enable, through a ``nand4_1`` with 3.9 ns of slew.
-- ``scripts/check_power.sh`` on the run's current and voltage files
-  (fourth_pass/ir_em.rst, written by scripts/check_power.py): drop 1.46% on
-  VDD and 1.51% on VSS at 1.25 x peak, within 2%; 390 Metal1 rail segments
+- ``scripts/check_power.sh`` on the run's current and voltage files: drop
+  1.46% on VDD and 1.51% on VSS at 1.25 x peak, within 2%; 390 Metal1 rail segments
   up to 1.54 times 60% of the LEF's DC limit and 5 Metal5 segments near the
   north-west tap up to 1.25 times; vias, TopMetal1 and the clock trunks
   within. The power is twice the plan's first estimate, so the grid's
@@ -106,6 +105,13 @@ still catches 7 of 7 damaged inputs.
 Run fourth-pass: the ECO with repair
 ------------------------------------
 
+The ECO stage of this run started from a working copy of flow/eco.tcl that
+commit 146ea20 then tidied: an unused snapshot of the netlist was dropped,
+two comments were corrected and the no-repair branch copies the database.
+The repair path that the run took is the same, but the stage's stamp holds
+the older content, so a plain ``make`` in that build would run the ECO
+again.
+
 On extracted parasitics of run third-pass's route the block missed setup
 by 2.071 ns (TNS -129.5 ns) and hold by 0.154 ns slow and 0.151 ns fast,
 with 90 slew and capacitance misses. The ECO's repair (log lines)::
@@ -119,5 +125,62 @@ with 90 slew and capacitance misses. The ECO's repair (log lines)::
 Setup fell to -1.171 ns on the old parasitics. The second route went
 40,793 / 14,140 / 12,679 / 644 markers in its first iterations (run
 third-pass: 39,670 / 13,919 / 12,863 / 684) and ended with 22 after 24.
-The antenna loop then found 84 nets, 7 after the first diodes and 1 after
-the second.
+The antenna loop then found 84 nets, 7 after the first diodes, 1 after the
+second and none after the third, and the stage ended with 46 markers, no
+unrouted net and both supplies connected, in 15,068 s::
+
+    router DRC markers 46
+    antenna nets       0
+    unrouted nets      0
+
+The markers are the two known kinds: 41 Metal2 steps at result pins between
+x 533 and 581 um plus one more, and 4 Metal3 shorts to VSS at the supply
+via stacks near x 600 and 1793 um. A walk of the final database's wires in
+the router's order found no misread path (86,219 nets).
+
+============================  ==================  ==================
+Figure                        third-pass-final    fourth-pass
+============================  ==================  ==================
+Setup, func slow (sign-off)   -2.617 ns, 520 ep.  -2.315 ns, 448 ep.
+Setup TNS                     -258.2 ns           -183.6 ns
+Recovery, func slow           -0.148 ns           -0.328 ns
+Hold, func slow / fast        -0.161 / -0.127 ns  met / -0.004 ns
+Hold, shift slow              -0.161 ns           -0.148 ns
+Slew / capacitance pins over  106 / 61            89 / 58
+Clock slew, typical           275 ps              301 ps
+Router markers                26                  46
+Cells (um2)                   1,288,130           1,292,996
+Utilisation over the L        50.11%              50.22%
+Insertion, skew (own script)  2.73, 0.74 ns       2.76, 0.76 ns
+Reset paths (own script)      -1.65 ns            -0.152 ns
+============================  ==================  ==================
+
+The flow's own report on the final database (extracted) gives setup
+-1.797 ns (TNS -80.8 ns) and hold +0.055 and +0.002 ns. The sign-off's
+setup is 0.5 ns worse; it applies 5% OCV, and the difference has not been
+traced further. The
+ECO's sizing gained 0.3 ns of setup on the interpolator lanes, and the
+lanes need an RTL change (a reason from this report, after the freeze).
+The hold misses left are a port path in shift and one SRAM read enable at
+the fast corner. The recovery miss grew, and its cause has not been looked at.
+
+The whole sign-off run of run fourth-pass (``--record``) passed lock,
+design, bench, placement, size, structure, coverage, antenna, mutants,
+crossings, equiv, grid, parasitics, corners, macros, gatesim, constrained,
+exceptions, sdc, power, ir and rtl, and left slack, electrical and clocks
+open, by the time this record was written. Its routing, LVS and DRC checks
+had not finished, so signoff/pending keeps run third-pass-final's DRC
+figures and runs/signoff.csv is not written. The own IR and EM script on
+its files (fourth_pass/ir_em.rst, written by scripts/check_power.py) gives
+1.46% and 1.51% of drop at 1.25 x peak and 386 Metal1 rail segments up to
+1.55 times the derated limit, much as before.
+
+Not done
+--------
+
+- The whole run of run fourth-pass to its verdict, and runs/signoff.csv.
+- Result pins on the Metal2 track grid and the via stack shorts under the
+  south feeders, which need a new run from the pin stage.
+- Grid: denser Metal1 to Metal5 connections for the 166 mW measured.
+- The interpolator lane paths, the reset recovery paths and the typical
+  corner clock slew.

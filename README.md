@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![final layout, run third-pass-final](runs/fourth_pass/third_pass_final.png)
+![final layout, run fourth-pass](runs/fourth_pass/fourth_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -31,15 +31,20 @@ first estimate of 85 mW.
 
 The ECO now repairs on extracted parasitics and routes the whole block
 again, because the router can't route incrementally from a saved database.
-Run fourth-pass (the same route through that ECO) ended its second route
-with 22 router markers; its whole sign-off run had not finished when these
-notes were written.
+Run fourth-pass took the same route through that ECO (4.2 hours at 8
+threads): 46 router markers remain after the antenna loop, setup misses by
+2.315 ns, recovery by 0.328 ns and hold by 0.004 ns at the fast corner and
+0.148 ns in shift, and 89 slew and 58 capacitance pins are over. Its whole
+sign-off run had passed bench, gatesim, equivalence, grid, parasitics,
+corners, SDC, constrained and exceptions when these notes were written, and
+its IR and power passed as well, and its LVS and DRC had not finished, so runs/signoff.csv is not yet
+written.
 
 RTL freeze is declared at commit 8fe54dd. Later RTL changes need a reason
-from a report, a review or a failing test. The frozen RTL gives 86,895
-placed cells of 1,288,130 um2 and 14 SRAMs of 780,223 um2 in run
-third-pass-final, 50.11% of the L core of the 2376.96 x 2381.40 um die;
-52% would need a die of 2333.90 x 2338.26 um (`make check-utilisation`).
+from a report, a review or a failing test. The frozen RTL gives 87,234
+cells of 1,292,996 um2 and 14 SRAMs of 780,223 um2 in the final database
+of run fourth-pass, 50.22% of the L core of the 2376.96 x 2381.40 um die;
+52% would need a die of 2336.60 x 2340.97 um (`make check-utilisation`).
 The netlist is about twice the plan's estimate of 31,000 cells
 (runs/size.rst, runs/booth.rst).
 
@@ -62,17 +67,17 @@ sign-off run.
 | Coverage, lines and branches | 90% each | 99.2% and 98.6% | coverage, commit 8fe54dd |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 62,038 | synthesis of commit 8fe54dd (56,966 at f25f721, which the sign-off size check passed) |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.617 ns, TNS -258.2 ns, extracted (-0.547 ns after the tree, -1.581 ns at global route, estimates) | sign-off, run third-pass-final (RTL 8fe54dd) |
-| Hold, both corners | 0 | -0.161 ns slow, -0.127 ns fast, extracted | sign-off, run third-pass-final |
-| Clock insertion delay | at most 3.0 ns | 2.73 ns, skew 0.74 ns over registers and SRAM clock pins, extracted | own script, run third-pass-final |
-| Reset to SRAM and clock gate enable paths | 0 | -1.65 ns, extracted | own script, run third-pass-final |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.315 ns, TNS -183.6 ns after the ECO (third-pass-final without repair: -2.617 ns) | sign-off, run fourth-pass (RTL 8fe54dd) |
+| Hold, both corners | 0 | func met at the slow corner, -0.004 ns fast (1 endpoint); shift -0.148 ns (scan_in[3], 2 endpoints) | sign-off, run fourth-pass |
+| Clock insertion delay | at most 3.0 ns | 2.76 ns, skew 0.76 ns over registers and SRAM clock pins, extracted | own script, run fourth-pass |
+| Reset to SRAM and clock gate enable paths | 0 | -0.152 ns (-1.65 ns before the ECO) | own script, run fourth-pass |
 | Global route overflow | 0 | 0 | run third-pass |
-| Detailed route violations | 0 | 26 after iteration 24 (run third-pass); 22 after the ECO's second route (run fourth-pass) | router |
+| Detailed route violations | 0 | 26 after iteration 24 (run third-pass); 46 after the ECO's second route and antenna loop (run fourth-pass) | router |
 | DRC on GDS | 0 | M2.b 8, M3.b 1; minimum area 74,697 from ordered wires (see runs/fourth_pass.rst) | sign-off, run third-pass-final |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off, run third-pass-final |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.46%, VSS 1.51% (166 mW at peak) | own script on the sign-off run's files, run third-pass-final |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.54 times (390 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10 | own script, run third-pass-final |
-| Utilisation over the L | 52% | 50.11% (52% needs 2333.90 x 2338.26 um) | own script, run third-pass-final |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.46%, VSS 1.51% (166 mW at peak, run third-pass-final) | own script on the sign-off run's files, run fourth-pass |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.55 times (386 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10 | own script, run fourth-pass |
+| Utilisation over the L | 52% | 50.22% (52% needs 2336.60 x 2340.97 um) | own script, run fourth-pass |
 
 Surviving mutants (draw of the current RTL). The unreset first stage of the
 capture request synchroniser is now caught: a capture raised inside a core
