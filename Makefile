@@ -170,18 +170,10 @@ early: detail_place
 sources:
 	signoff run signoff/mvem.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
-# Every step runs even after one fails, so that a run shows all that is broken.
-CI_STEPS = sources check-assertions check-xprop detail_place check-flow-fault check-floorplan check-floorplan-fault \
-  check-sources check-sources-fault early
-
+# Every step runs even after one fails, so that a run shows all that is broken. The steps run in three lanes
+# side by side (scripts/ci_steps.sh).
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	bash scripts/ci_steps.sh
 
 # SIGN-OFF
 # The whole block from a clean checkout to GDS and views, the sign-off command, and the project's own checks on
