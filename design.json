@@ -39,7 +39,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets +seed=3"
+      "+test=both_resets +seed=3",
+      "+test=capture_reload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,7 +16,7 @@ module mvem_tb;
   localparam int STATUS_BITS = 56;          // valid bit and the three counters
   localparam realtime RING_PERIOD = 50.0;
   localparam realtime RING_START = 17.3;    // first ring edge, off the clk grid
-  localparam realtime WATCHDOG_NS = 1500000.0;
+  localparam realtime WATCHDOG_NS = 3000000.0;
 
   localparam int CONFIG_A = 0;              // the case configuration
   localparam int CONFIG_B = 1;              // the same with k_shaft and k_boost at 0
@@ -2004,6 +2004,133 @@ module mvem_tb;
       fail($sformatf("capture held over a core reset read %h, expected a valid snapshot of zero counts", leaving));
   endtask
 
+  // CAPTURE AGAINST THE SNAPSHOT RELOAD
+  // A core reset of minimum length moves over every clk edge around a capture,
+  // at each of the three clk phases of the capture's ring edge. Before each
+  // position a step with capped instances and overrun ticks leaves counts that
+  // differ from zero in every counter, so a capture reads the snapshot from
+  // before the reset, the zero snapshot from after it, or is marked invalid.
+  localparam int RELOAD_FIRST = -6;         // clk cycles from the capture's ring edge to the rst_n fall
+  localparam int RELOAD_LAST = 24;
+  localparam int RELOAD_OVERRUNS = 3;
+
+  task automatic test_capture_reload();
+    logic [135:0] sweep_config;
+    logic [135:0] leaving;
+    logic [135:0] before_reset;
+    logic [135:0] after_reset;
+    realtime capture_edge;
+    int slot;
+    int step_index;
+    int outcome;                            // 0 invalid, 1 after the reset, 2 before it
+    int previous;
+    int invalid_count;
+    bit released_before;
+    bit finished_before;
+    bit capture_finished;
+    string position;
+    string names [0:2];
+
+    names = '{"invalid", "valid with the zero snapshot", "valid with the snapshot before the reset"};
+    sweep_config = gain_config(16'h3000, 16'h0000);
+    after_reset = status_word(0, 0, 0, 1'b0);
+    start_case("traffic");
+    for (int i = 0; i < instances; i++)
+      bench_act[i] = act_memory[i];
+    apply_config(sweep_config);
+
+    for (int phase = 0; phase < 3; phase++) begin
+      previous = -1;
+      invalid_count = 0;
+      // The position after the last one resets the core once the capture has finished.
+      for (int offset = RELOAD_FIRST; offset <= RELOAD_LAST + 1; offset++) begin
+
+        // counts to capture
+        reload_state();
+        for (int i = 0; i < instances; i++)
+          act_queue.push_back(bench_act[i]);
+        slot = prepare_step();
+        for (int i = 0; i < instances; i++)
+          expect_word[slot][0][i] = gain_word(16'h3000, 16'h0000, i);
+        expect_alternatives[slot] = 1;
+        tick_step(0, step_index);
+        wait_results(slot, 30, 2000);
+        repeat (RELOAD_OVERRUNS) begin
+          overrun_tick();
+          @(cycle_done);
+        end
+        wait_closed(step_index, 20000);
+        wait_idle(2000);
+        before_reset = status_word(steps_since_reset, overruns_since_reset, capped_since_reset, 1'b0);
+        if (before_reset[55:40] == 16'd0)
+          fail("sweep step left no capped instance, so the capped field cannot tell the snapshots apart");
+
+        // capture and reset
+        capture_edge = RING_START + RING_PERIOD * (3.0 * $ceil(($realtime + 2.0 * RING_PERIOD - RING_START)
+                                                                 / (3.0 * RING_PERIOD)) + phase);
+        capture_finished = 1'b0;
+        fork
+          begin
+            wait_ring_time(capture_edge);
+            ring_request(1'b1);
+            capture_finished = 1'b1;
+          end
+          begin
+            if (offset > RELOAD_LAST) begin
+              wait (capture_finished);
+              wait_cycles(2);
+            end else begin
+              wait_core_time(capture_edge + offset * period);
+            end
+            finished_before = capture_finished;
+            core_reset_pulse(3, 1'b0, -1);
+            released_before = $realtime + period / 2.0 < capture_edge;
+          end
+        join
+        wait_ring_quiet(400);
+        ring_shift_word(sweep_config, RING_BITS, leaving);
+        ring_request(1'b0);
+
+        // one snapshot or invalid
+        position = offset <= RELOAD_LAST ? $sformatf("phase %0d offset %0d", phase, offset)
+                                          : $sformatf("phase %0d after the capture", phase);
+        if (!leaving[0])
+          outcome = 0;
+        else if (leaving == after_reset)
+          outcome = 1;
+        else if (leaving == before_reset)
+          outcome = 2;
+        else
+          outcome = -1;
+        if (outcome < 0)
+          fail($sformatf("%s: valid capture read %h, neither %h before the reset nor %h after it", position,
+                         leaving, before_reset, after_reset));
+        if (outcome == 0)
+          invalid_count++;
+        if (released_before && outcome != 1)
+          fail($sformatf("%s: capture raised after the core reset ended is %s", position,
+                         outcome < 0 ? "torn" : names[outcome]));
+        if (finished_before && outcome != 2)
+          fail($sformatf("%s: capture finished before the core reset is %s", position,
+                         outcome < 0 ? "torn" : names[outcome]));
+
+        // One clk cycle of reset position moves the reload by one clk period. Valid
+        // captures of different snapshots at neighbouring positions put the ring's
+        // load within that period of the reload, so some phase of the asynchronous
+        // clocks lands the load on the reload while the capture is still marked valid.
+        if (previous > 0 && outcome > 0 && outcome != previous && offset <= RELOAD_LAST)
+          fail($sformatf("phase %0d offsets %0d and %0d: %s, then %s; the load meets the reload between them",
+                         phase, offset - 1, offset, names[previous], names[outcome]));
+        previous = outcome;
+      end
+
+      // The acknowledge stays down for longer than a ring period, so at some position it is
+      // down one ring edge after the load, and that capture must be invalid.
+      if (invalid_count == 0)
+        fail($sformatf("phase %0d: no position of the core reset marked the capture invalid", phase));
+    end
+  endtask
+
   // RING RESET
   int allowed_old = CONFIG_A;
   int allowed_new = CONFIG_A;
@@ -2335,6 +2462,7 @@ module mvem_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_resets": test_both_resets();
+      "capture_reload": test_capture_reload();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
