@@ -103,11 +103,18 @@ are written back but never read, by the model or at a port, so a fault in
 their write-back cannot be seen. Removing the first-issue wait on map
 writes is not caught, because such a write lands before the first state
 read anyway.
-A ring load that coincides with the snapshot reload after a minimum-length
-core reset (three cycles) may be marked valid with a torn snapshot: the
-ring samples the acknowledge one ring edge before the load, and the reload
-comes 45 ns after the acknowledge falls, less than one ring period. This was
-found by reasoning and has not been shown in simulation.
+A ring load that meets the snapshot reload after a minimum-length core
+reset (three cycles) can be marked valid with a torn snapshot, because the
+ring samples the acknowledge one ring edge before the load and the reload
+comes 45 ns after the acknowledge falls. The bench run `capture_reload`
+shows it and fails on the current RTL. It moves the reset over every clk
+edge from 6 cycles before to 24 cycles after a capture, at each of the
+three clk phases of the capture's ring edge. At two phases, resets 12 and
+13 cycles after the capture's ring edge read the zero snapshot and the
+snapshot from before the reset, both marked valid, so the load lies within
+one clk period of the reload while the capture stays valid. A zero-delay
+simulation cannot tear the word itself. The run is listed in
+signoff/pending until the ring is changed.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -132,7 +139,7 @@ it does not measure, and each was seen to fail on a damaged input.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `mvem` is the top |
-| tb/ | the top-level testbench (eleven runs), the scan flush and four-state benches |
+| tb/ | the top-level testbench (twelve runs), the scan flush and four-state benches |
 | model/ | the bit-accurate reference model and the case generator |
 | tests/cases/ | generated vectors (see each folder's README.txt) |
 | constraints/ | SDC by mode, arranged by clock and interface |
