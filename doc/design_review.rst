@@ -96,8 +96,12 @@ plan was fixed as the table says. The last column names the bench run
        the status snapshot tore the read-back
      - medium
      - The snapshot is not cleared by ``rst_n``, and a capture is marked
-       invalid unless the acknowledge holds one ring edge after the load
-     - ``both_resets``
+       invalid unless the acknowledge is seen at both ring edges after the
+       load. A first fix that sampled it at one edge only still passed a
+       load that met the reload after a minimum-length reset, because the
+       synchroniser shows the acknowledge two edges late
+     - ``both_resets``, ``capture_reload`` (a minimum-length reset at every
+       clk edge around a capture, at each clk phase of the ring edge)
    * - 11
      - The limits' cell figure is twice the estimate, and no goal holds
        insertion delay
@@ -183,8 +187,7 @@ below. Each was run on the design as it then stood before any change.
      - The surge step now has every instance recirculate the same number
        of times, so with D = 16 no slot is idle. The power window spans its
        full-rate slots, and the bench fails when ``surge_issue_cycles``
-       exceeds 128. The limits give that figure no maximum, which is
-       listed as open in signoff/pending
+       exceeds 128, as do the limits
      - ``workload`` (surge figures and peak window)
    * - 19
      - A step tick meeting a stream of map words, or a ring reset, could be

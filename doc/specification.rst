@@ -409,7 +409,11 @@ For status read-back, the core loads its status snapshot when it sees the
 capture request and then raises the acknowledge. The snapshot is loaded only
 by this handshake and is not cleared by ``rst_n``. The ring loads the snapshot
 into the shift rank, and marks the capture valid only if the acknowledge is
-still up one ring edge after the load.
+seen up at both ring edges after the load. The acknowledge reaches the ring
+through a two-flop synchroniser, so the second of those edges shows it as it
+stood at the load. A core reset drops the acknowledge for at least seven clk
+cycles and the snapshot reloads near the end of that gap, so a load that meets
+the reload always falls inside it and is marked invalid.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 40 ns (25 MHz). Full scan uses eight

@@ -57,7 +57,8 @@ module mvem_ring (
   logic                   update_request;
   logic                   capture_request;
   logic                   capture_loaded;              // snapshot in the shift rank, valid bit not yet set
-  logic                   capture_checked;             // valid bit written, request held until the acknowledge is seen
+  logic                   capture_confirm;             // valid bit written, acknowledge sampled once more
+  logic                   capture_checked;             // valid bit final, request held until the acknowledge is seen
   logic                   capture_load;
   logic                   capture_release;
   logic                   update_release;
@@ -116,20 +117,22 @@ module mvem_ring (
   // so the next sample is clean and busy cannot rise again once it has fallen.
   assign ring_busy = ~ring_rst_n | update_request | update_acknowledge_seen | capture_request | capture_acknowledge_seen | request_dropped;
   assign ring_sdo = shift_rank[0];
-  assign capture_load = capture_request & capture_acknowledge_seen & ~capture_loaded & ~capture_checked;
-  assign capture_release = (capture_loaded | capture_checked) & capture_acknowledge_seen;
+  assign capture_load = capture_request & capture_acknowledge_seen & ~capture_loaded & ~capture_confirm & ~capture_checked;
+  assign capture_release = (capture_confirm | capture_checked) & capture_acknowledge_seen;
   assign update_release = update_request & update_acknowledge_seen;
 
   // The snapshot is loaded without synchronisers because the core changes it only
   // before it raises the acknowledge and holds it while the acknowledge is up.
-  // A core reset drops the acknowledge, so the valid bit is set only if the
-  // acknowledge is still seen one edge after the load.
+  // A core reset drops the acknowledge, and the snapshot reloads near the end of
+  // that low pulse. The synchroniser shows the acknowledge two edges late, so the
+  // valid bit needs it at both edges after the load, which covers the load itself.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shift_rank <= '0;
       update_request <= 1'b0;
       capture_request <= 1'b0;
       capture_loaded <= 1'b0;
+      capture_confirm <= 1'b0;
       capture_checked <= 1'b0;
       request_dropped <= 1'b0;
     end else begin
@@ -137,12 +140,15 @@ module mvem_ring (
         shift_rank <= {62'd0, snapshot, 7'd0, 1'b0};
       end else if (capture_loaded) begin
         shift_rank[0] <= capture_acknowledge_seen;
+      end else if (capture_confirm) begin
+        shift_rank[0] <= shift_rank[0] & capture_acknowledge_seen;
       end else if (~ring_busy & ~ring_capture & ~ring_update & ring_shift) begin
         shift_rank <= {ring_sdi, shift_rank[RING_BITS-1:1]};
       end
 
       capture_loaded <= capture_load;
-      capture_checked <= (capture_loaded | capture_checked) & ~capture_acknowledge_seen;
+      capture_confirm <= capture_loaded;
+      capture_checked <= (capture_confirm | capture_checked) & ~capture_acknowledge_seen;
 
       if (~ring_busy & ring_capture) begin
         capture_request <= 1'b1;

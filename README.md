@@ -60,7 +60,7 @@ sign-off run.
 |---|---|---|---|
 | Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | bench, commit 8fe54dd |
 | Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | bench, commit 8fe54dd |
-| Surge issue (`surge_issue_cycles`) | 128 by the specification's issue rate (no maximum in the limits) | 128 (512 - 2 x 192), no idle slot | bench, commit 8fe54dd |
+| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | bench, commit 8fe54dd |
 | Step latency, tick to first result | recorded | 35 cycles | bench, commit 8fe54dd |
 | Bench on the synthesised and final netlists, memory BIST included | every run | 22 of 22 | gatesim, run fourth-pass |
 | Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, bench of this commit on the RTL of 8fe54dd |
@@ -103,18 +103,16 @@ are written back but never read, by the model or at a port, so a fault in
 their write-back cannot be seen. Removing the first-issue wait on map
 writes is not caught, because such a write lands before the first state
 read anyway.
-A ring load that meets the snapshot reload after a minimum-length core
-reset (three cycles) can be marked valid with a torn snapshot, because the
-ring samples the acknowledge one ring edge before the load and the reload
-comes 45 ns after the acknowledge falls. The bench run `capture_reload`
-shows it and fails on the current RTL. It moves the reset over every clk
-edge from 6 cycles before to 24 cycles after a capture, at each of the
-three clk phases of the capture's ring edge. At two phases, resets 12 and
-13 cycles after the capture's ring edge read the zero snapshot and the
-snapshot from before the reset, both marked valid, so the load lies within
-one clk period of the reload while the capture stays valid. A zero-delay
-simulation cannot tear the word itself. The run is listed in
-signoff/pending until the ring is changed.
+A ring load that met the snapshot reload after a minimum-length core reset
+could be marked valid with a torn snapshot, because the ring judged the
+acknowledge one ring edge after the load, which the synchroniser shows as
+it stood one edge before. The bench run `capture_reload` showed it on the
+RTL of 8fe54dd (a three-edge reset at every clk edge from 6 cycles before
+to 24 after a capture, at each clk phase of the capture's ring edge). The
+ring now needs the acknowledge at both edges after the load, and the run
+passes. A zero-delay simulation cannot tear the word itself, so the run
+judges the hazard from neighbouring reset positions that read different
+snapshots while both are marked valid.
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
