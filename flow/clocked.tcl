@@ -8,9 +8,12 @@ proc load_clocked_stage {database} {
 }
 
 # Global routing keeps the nets between tree buffers on the upper layers, so their estimate takes those
-# layers' RC in place of the platform's mean clock wire.
+# layers' RC in place of the platform's mean clock wire. Without -corner, the layer's nominal RC would replace
+# each corner's scaled one.
 proc use_clock_wire_layer {} {
-  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  foreach corner $::env(CORNERS) {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER) -corner $corner
+  }
 }
 
 # Worst slack and TNS at every corner, and the worst paths.

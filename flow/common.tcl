@@ -6,7 +6,48 @@ set_thread_count $::env(NUM_CORES)
 proc read_constraints {} {
   set ::clock_tree_built 0
   read_sdc $::env(MODE_SDC)
-  source $::platform/setRC.tcl
+  set_corner_rc
+}
+
+# The platform's wire RC is nominal. Each corner gets it with the capacitance scaled as sign-off scales its
+# extraction, so that estimates at the slow corner are not 12% light.
+proc set_corner_rc {} {
+  set file [open $::platform/setRC.tcl]
+  set lines [split [read $file] \n]
+  close $file
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::env(WIRE_CAP_SCALE) $corner]
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc } $line]} continue
+      set options [lrange $line 1 end]
+      set at [lsearch -exact $options -capacitance]
+      if {$at >= 0} {
+        lset options $at+1 [expr {[lindex $options $at+1] * $scale}]
+      }
+      [lindex $line 0] -corner $corner {*}$options
+    }
+  }
+}
+
+# The kit has one set of extraction rules, which are nominal. The block is extracted once, and each corner's SPEF
+# is that extraction with its capacitance unit scaled, exactly as sign-off writes its own.
+proc extract_corners {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/${name}_nominal.spef
+  set file [open $::build/${name}_nominal.spef]
+  set nominal [read $file]
+  close $file
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::env(WIRE_CAP_SCALE) $corner]
+    if {![regsub {\*C_UNIT 1 PF\n} $nominal "*C_UNIT $scale PF\n" scaled]} {
+      error "${name}_nominal.spef has no *C_UNIT 1 PF line"
+    }
+    set file [open $::build/${name}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
 }
 
 proc load_stage {database} {

@@ -23,6 +23,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p3
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+# The kit's extraction rules and the platform's wire RC are nominal. Sign-off times the slow corner with their
+# wire capacitance times 1.12 and the fast corner with 0.88, and the flow's estimates and SPEF are scaled alike.
+export WIRE_CAP_SCALE = slow 1.12 fast 0.88
 
 # SYNTHESIS
 # Map against the slow corner, where the 7.5 ns period is signed off.

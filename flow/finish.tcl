@@ -26,14 +26,6 @@ foreach obstruction [$block getObstructions] {
 write_def $build/6_final.def
 
 # PARASITICS
-# The kit has one set of extraction rules, so each corner's SPEF carries the same nominal RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $::env(CORNERS) {
-  write_spef $build/6_final_$corner.spef
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_final_$corner.spef
-}
+extract_corners 6_final
 report_stage_timing 6_final
 report_clock_arrival 6_final
