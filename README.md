@@ -70,8 +70,8 @@ sign-off run.
 | SRAMs | 14 | 14 | synthesis |
 | Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.315 ns, TNS -183.6 ns after the ECO (third-pass-final without repair: -2.617 ns) | sign-off, run fourth-pass (RTL 8fe54dd) |
 | Hold, both corners | 0 | func met at the slow corner, -0.004 ns fast (1 endpoint); shift -0.148 ns (scan_in[3], 2 endpoints) | sign-off, run fourth-pass |
-| Clock insertion delay | at most 3.0 ns | 2.76 ns, skew 0.76 ns over registers and SRAM clock pins, extracted | own script, run fourth-pass |
-| Reset to SRAM and clock gate enable paths | 0 | -0.152 ns (-1.65 ns before the ECO) | own script, run fourth-pass |
+| Clock insertion delay | at most 3.0 ns | 2.89 ns, skew 0.81 ns over registers and SRAM clock pins, extracted with the slow corner's capacitance (2.76 ns and 0.76 ns on the nominal SPEF) | own script, run fourth-pass (runs/timing_correlation.rst) |
+| Reset to SRAM and clock gate enable paths | 0 | -0.683 ns with the slow corner's capacitance (-0.152 ns on the nominal SPEF, -1.65 ns before the ECO) | own script, run fourth-pass (runs/timing_correlation.rst) |
 | Global route overflow | 0 | 0 | run third-pass |
 | Detailed route violations | 0 | 46 router markers after the ECO's second route and antenna loop; the sign-off routing check finds 8, all at the result pins (run fifth-pass, pins on tracks: 0 markers, routing check clean) | router and sign-off, runs fourth-pass and fifth-pass |
 | DRC on GDS | 0 | M2.b 16, all at the result pins (third-pass-final also had 74,697 minimum-area markers from ordered wires, now gone) | sign-off, run fourth-pass |

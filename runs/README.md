@@ -12,5 +12,6 @@
 | [third-pass](third_pass.rst) | RTL 8fe54dd, flow 30d52c7 (router capped at 24 iterations) | detailed route, 26 violations; ECO stopped on DRT-1010 | -0.547 after the tree, -1.581 at global route | -2.9, -229.0 | +0.096 after the tree, -0.126 at global route | 0 | 26 router markers | 1,286,834 (cells at global route) | 50.08% after global route |
 | [third-pass-final](fourth_pass.rst) | flow 146ea20 with ECO_REPAIR = 0 (scratch build) | final database, GDS, whole sign-off (FAIL) | -2.617 extracted | -258.2 | -0.161 (fast -0.127) | 0 | 26 router markers; DRC M2.b 8, M3.b 1, minimum area 74,697 from ordered wires | 1,288,130 | 50.11% |
 | [fourth-pass](fourth_pass.rst) | RTL 8fe54dd, flow 146ea20 | ECO repair and second route, final database, GDS, whole sign-off with --record (FAIL: slack, electrical, clocks, routing, DRC) | -2.315 (sign-off), -1.797 (flow report) | -183.6 | met slow, -0.004 fast, -0.148 shift | 0 | 46 router markers; routing check 8 and DRC M2.b 16, all at the result pins | 1,292,996 | 50.22% |
+| [fourth-pass-rc](timing_correlation.rst) | flow aa724e4, final stage only, on run fourth-pass's ECO database (scratch) | final database and flow report, corner capacitance as sign-off's | -2.315 (flow report and sign-off alike) | -190.1 (recovery included) | +0.062 slow, -0.004 fast | as fourth-pass | as fourth-pass | 1,292,996 | 50.22% |
 | [fifth-grt](fifth_pass.rst) | flow of this commit's global route stage, on run fourth-pass's tree (scratch) | global route with timing repair | -1.452 at global route | -37.6 | +0.011 (fast +0.012) | 0 | not routed | not recorded | not measured |
 | [fifth-pass](fifth_pass.rst) | RTL 8fe54dd, flow 2e83765 with ECO_REPAIR = 0 (scratch) | final database, GDS; sign-off of routing, antenna, slack, electrical, clocks, LVS, power and IR only | -3.122 (sign-off), -2.626 (flow report) | -117.2 | -0.066 slow, -0.107 fast, -0.204 shift | 0 | 0 router markers; routing check clean; DRC not run | 1,317,808 | 50.83% |
