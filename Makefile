@@ -267,7 +267,7 @@ check-assertions:
 check-assertions-fault:
 	bash scripts/check_assertions_fault.sh
 
-# Clear-arc paths from the core reset to the SRAM and clock gate enables, on the routed block's parasitics.
+# Clear-arc paths from the core reset copies to the SRAM and clock gate enables, on the routed block's parasitics.
 RESET_DB ?= $(FLOW_BUILD)/6_final.odb
 
 check-reset-paths:

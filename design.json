@@ -3,6 +3,7 @@
   "files": [
     "rtl/mvem_sync.sv",
     "rtl/mvem_reset_sync.sv",
+    "rtl/mvem_reset_copy.sv",
     "rtl/mvem_clock_gate.sv",
     "rtl/mvem_sram_256x32.sv",
     "rtl/mvem_sram_256x64.sv",

@@ -53,9 +53,9 @@ set_max_delay 7.5 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLK: CORE RESET TREE
-# The core reset asserts just after a clk edge and clears the registers behind the SRAM and clock gate enables, which
-# must settle again before the next edge. The tree from the synchroniser to every clear pin is therefore bounded, so
-# that the clear-to-output paths keep the rest of the cycle. The flow's reset path report times those paths.
-set_max_delay 2.5 -ignore_clock_latency -from [get_cells u_core_reset.*] -to [all_registers -async_pins]
+# Each unit's copy of the core reset asserts just after a clk edge and clears the registers behind the SRAM and clock
+# gate enables, which must settle again before the next edge. The tree from each copy to its clear pins is therefore
+# bounded, so that the clear-to-output paths keep the rest of the cycle. The flow's reset path report times those paths.
+set_max_delay 2.5 -ignore_clock_latency -from [get_cells *_reset.copy*] -to [all_registers -async_pins]
 
 source constraints/mvem_crossings.sdc

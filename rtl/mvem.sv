@@ -45,6 +45,13 @@ module mvem #(
   // RESETS
   logic core_rst_n;
   logic ring_reset_n;
+  logic seq_rst_n;
+  logic mapidx_rst_n;
+  logic interp_rst_n;
+  logic integ_rst_n;
+  logic result_rst_n;
+  logic ring_core_rst_n;
+  logic mbist_rst_n;
 
   mvem_reset_sync u_core_reset (
     .clk       (clk),
@@ -58,6 +65,58 @@ module mvem #(
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_reset_n)
+  );
+
+  // CORE RESET COPIES
+  // Each unit takes its clears from its own copy, placed beside it, so the core reset tree splits
+  // into short local trees. Every copy asserts and releases one clk edge after the synchroniser.
+  mvem_reset_copy u_seq_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (seq_rst_n)
+  );
+
+  mvem_reset_copy u_mapidx_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mapidx_rst_n)
+  );
+
+  mvem_reset_copy u_interp_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (interp_rst_n)
+  );
+
+  mvem_reset_copy u_integ_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (integ_rst_n)
+  );
+
+  mvem_reset_copy u_result_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (result_rst_n)
+  );
+
+  mvem_reset_copy u_ring_core_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ring_core_rst_n)
+  );
+
+  mvem_reset_copy u_mbist_reset (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (mbist_rst_n)
   );
 
   assign scan_out = 8'h00;
@@ -218,7 +277,7 @@ module mvem #(
     .CREDITS      (CREDITS)
   ) u_seq (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (seq_rst_n),
     .step_tick        (step_tick),
     .act_valid        (act_valid),
     .act_data         (act_data),
@@ -261,7 +320,7 @@ module mvem #(
   // MAP INDEX
   mvem_mapidx u_mapidx (
     .clk           (mapidx_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (mapidx_rst_n),
     .issue_valid   (issue_valid),
     .issue_pass    (issue_pass),
     .issue_iterate (issue_iterate),
@@ -307,7 +366,7 @@ module mvem #(
   // INTERPOLATOR
   mvem_interp u_interp (
     .clk          (interp_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (interp_rst_n),
     .cmap_read    (cmap_read),
     .cmap_fx      (cmap_fx),
     .cmap_fy      (cmap_fy),
@@ -338,6 +397,15 @@ module mvem #(
 
   // SOLVE STAGES
   for (genvar stage = 0; stage < SOLVE_STAGES; stage++) begin : u_solve
+    logic stage_rst_n;
+
+    mvem_reset_copy u_reset (
+      .clk       (clk),
+      .rst_n_in  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (stage_rst_n)
+    );
+
     mvem_clock_gate u_gate (
       .clk       (clk),
       .enable    (chain_valid[stage] | solve_busy[stage]),
@@ -347,7 +415,7 @@ module mvem #(
 
     mvem_solve u_stage (
       .clk           (solve_clk[stage]),
-      .rst_n         (core_rst_n),
+      .rst_n         (stage_rst_n),
       .in_valid      (chain_valid[stage]),
       .in_p          (chain_p[stage]),
       .in_ipb        (chain_ipb[stage]),
@@ -375,7 +443,7 @@ module mvem #(
     .SOLVE_STAGES (SOLVE_STAGES)
   ) u_integ (
     .clk               (integ_clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (integ_rst_n),
     .issue_valid       (issue_valid),
     .issue_inst        (issue_inst),
     .issue_pass        (issue_pass),
@@ -417,7 +485,7 @@ module mvem #(
     .DEPTH (CREDITS)
   ) u_result (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (result_rst_n),
     .complete_valid (complete_valid),
     .complete_word  (complete_word),
     .res_ready      (res_ready),
@@ -437,7 +505,7 @@ module mvem #(
     .ring_sdo         (ring_sdo),
     .ring_busy        (ring_busy),
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (ring_core_rst_n),
     .cfg_gain         (cfg_gain),
     .cfg_tol          (cfg_tol),
     .cfg_c_speed      (cfg_c_speed),
@@ -462,7 +530,7 @@ module mvem #(
   // MEMORY BIST
   mvem_mbist u_mbist (
     .clk             (mbist_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (mbist_rst_n),
     .bist_start      (bist_start),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),

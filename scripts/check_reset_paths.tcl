@@ -16,16 +16,39 @@ if {[info exists ::env(CHECK_SPEF)]} {
 # whose values do not matter during a reset.
 set sta_preset_clear_arcs_enabled 1
 
+# RESET COPIES
+# Every unit clears from its own copy of the core reset, and a copy that synthesis merged
+# away would leave one unit with another's tree, so each unit must have exactly one.
 set block [ord::get_db_block]
 set sources {}
-foreach cell [get_cells -quiet u_core_reset.*] {
-  if {[string match {*stage*1*} [get_full_name $cell]] && [string match sg13g2_*df* [get_property $cell ref_name]]} {
+set names {}
+foreach cell [get_cells -quiet *_reset.copy*] {
+  if {[string match sg13g2_*df* [get_property $cell ref_name]]} {
     lappend sources $cell
+    lappend names [get_full_name $cell]
   }
 }
-if {[llength $sources] != 1} {
-  error "reset paths: expected one second synchroniser stage, found [llength $sources]"
+
+set units {u_seq_reset u_mapidx_reset u_interp_reset u_integ_reset u_result_reset u_ring_core_reset u_mbist_reset}
+foreach gate [get_cells -quiet u_solve*.u_gate.*] {
+  regexp {^(u_solve\[[0-9]+\])} [get_full_name $gate] -> stage
+  lappend units $stage.u_reset
 }
+foreach unit $units {
+  set count 0
+  foreach name $names {
+    if {[string equal -length [string length $unit.copy] $name $unit.copy]} {
+      incr count
+    }
+  }
+  if {$count != 1} {
+    error "reset paths: expected one reset copy in $unit, found $count"
+  }
+}
+if {[llength $sources] != [llength $units]} {
+  error "reset paths: [llength $sources] reset copies for [llength $units] units"
+}
+puts "reset paths: [llength $sources] reset copies"
 
 set targets {}
 foreach inst [$block getInsts] {
@@ -50,7 +73,7 @@ set worst ""
 foreach corner $::env(CORNERS) {
   set paths [find_timing_paths -from $sources -to $targets -path_delay max -scene $corner -group_path_count 1]
   if {[llength $paths] == 0} {
-    error "reset paths: no timed path from the reset synchroniser at the $corner corner"
+    error "reset paths: no timed path from the reset copies at the $corner corner"
   }
   set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
   puts [format "reset paths %-5s setup worst slack %8.3f ns over %d pins" $corner $slack [llength $targets]]
@@ -59,7 +82,7 @@ foreach corner $::env(CORNERS) {
   }
   set hold [find_timing_paths -from $sources -to $targets -path_delay min -scene $corner -group_path_count 1]
   if {[llength $hold] == 0} {
-    error "reset paths: no hold path from the reset synchroniser at the $corner corner"
+    error "reset paths: no hold path from the reset copies at the $corner corner"
   }
   set hold_slack [sta::time_sta_ui [[lindex $hold 0] slack]]
   puts [format "reset paths %-5s hold  worst slack %8.3f ns" $corner $hold_slack]

@@ -8,7 +8,8 @@ module mvem_xcheck_tb;
   localparam realtime RING_START = 17.3;    // first ring edge, off the clk grid
   localparam int CORE_RESET_CYCLES = 10;    // at least 3
   localparam int RING_RESET_CYCLES = 5;     // at least 3
-  localparam int ASSERT_EDGES = 2;          // the internal reset asserts at the second sampled edge
+  localparam int CORE_ASSERT_EDGES = 3;     // the core reset asserts at the third sampled edge
+  localparam int RING_ASSERT_EDGES = 2;     // the ring reset asserts at the second sampled edge
   localparam int RUN_CYCLES = 600;
 
   // PORTS
@@ -114,7 +115,7 @@ module mvem_xcheck_tb;
 
   // Levels while each domain is held in reset
   always @(negedge clk) begin
-    if (!rst_n && core_edges >= ASSERT_EDGES) begin
+    if (!rst_n && core_edges >= CORE_ASSERT_EDGES) begin
       if (act_ready !== 1'b0) report($sformatf("act_ready is %b in core reset", act_ready));
       if (map_ready !== 1'b0) report($sformatf("map_ready is %b in core reset", map_ready));
       if (res_valid !== 1'b0) report($sformatf("res_valid is %b in core reset", res_valid));
@@ -122,7 +123,7 @@ module mvem_xcheck_tb;
   end
 
   always @(negedge ring_clk) begin
-    if (!ring_rst_n && ring_edges >= ASSERT_EDGES && ring_busy !== 1'b1) begin
+    if (!ring_rst_n && ring_edges >= RING_ASSERT_EDGES && ring_busy !== 1'b1) begin
       report($sformatf("ring_busy is %b in ring reset", ring_busy));
     end
   end
