@@ -170,16 +170,17 @@ Core reset (``rst_n``, edges of ``clk``):
 ==================  ===========================================================
 Edge                At the ports
 ==================  ===========================================================
-assertion 1 and 2   transfers take place as usual, but actuator and map words
-                    taken at these edges are discarded; map words taken before
-                    edge 1 are written to their macros, and a result word
-                    taken has left; a tick has no lasting effect
-after assertion 2   ``act_ready``, ``map_ready`` and ``res_valid`` are 0
-release 1 and 2     still in reset; ``step_tick`` is ignored
-release 3           the core runs; ``step_tick`` high here starts a step
-after release 3     ``act_ready`` and ``map_ready`` are 1, except that
-                    ``map_ready`` stays 0 after a tick at release edge 3
-release 4           the first edge at which an actuator or map word is taken
+assertion 1 to 3    transfers take place as usual, but actuator words taken
+                    at these edges and map words taken at edges 2 and 3 are
+                    discarded; map words taken before edge 2 are written to
+                    their macros, and a result word taken has left; a tick
+                    has no lasting effect
+after assertion 3   ``act_ready``, ``map_ready`` and ``res_valid`` are 0
+release 1 to 3      still in reset; ``step_tick`` is ignored
+release 4           the core runs; ``step_tick`` high here starts a step
+after release 4     ``act_ready`` and ``map_ready`` are 1, except that
+                    ``map_ready`` stays 0 after a tick at release edge 4
+release 5           the first edge at which an actuator or map word is taken
 ==================  ===========================================================
 
 Ring reset (``ring_rst_n``, edges of ``ring_clk``):

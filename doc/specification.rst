@@ -326,11 +326,20 @@ ring_clk       ring_clk  50 ns, asynchronous      ring shift rank and its handsh
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each pin
 enters its own ``mvem_reset_sync``, a two-flop synchroniser on the domain's
-clock whose flops have no clear. The internal reset asserts just after the
-second rising edge at which the synchroniser samples the pin low, and releases
-just after the second edge at which it samples the pin high. Each clock must
-therefore run while its reset pin is low. The interface document gives the
-cycles at the ports.
+clock whose flops have no clear. The ring reset asserts just after the second
+rising edge at which its synchroniser samples the pin low, and releases just
+after the second edge at which it samples the pin high.
+
+The synchronised core reset is registered once more for each unit, in an
+``mvem_reset_copy`` that is placed beside the unit. The units are the
+sequencer, the map index, the interpolator, each solve stage, the
+integrators, the result path, the ring's core side and the memory BIST. A copy
+is one flop on ``clk`` with no clear. The synchroniser drives only the
+copies, and each copy drives a short tree inside its unit. All copies take
+the same input, so the core reset asserts just after the third edge at which ``rst_n`` is sampled
+low and releases just after the third edge at which it is sampled high, in
+every unit at the same edge. Each clock must run while its reset pin is low.
+The interface document gives the cycles at the ports.
 
 The registers keep their asynchronous clears, but the net that drives them
 changes only just after a clock edge. The registers that drive the SRAMs'
@@ -339,7 +348,7 @@ see settled inputs at the next edge. A clear taken straight from the pin could
 change those inputs inside the macros' setup and hold window, which can
 disturb stored words or send a map write in flight to a wrong address. The
 clock gates' enables are protected in the same way. ``test_mode`` bypasses both
-synchronisers, so in scan the pins drive the clears directly.
+synchronisers and every copy, so in scan the pins drive the clears directly.
 
 ==========  ==================================  ====================================================
 Reset       Minimum low time                    What it does alone
@@ -360,13 +369,13 @@ periods is sampled low at n - 1 edges or more, whatever its phase, since the
 edges at either end may fall in the sampling window.
 
 * Each pin must stay low until its internal reset has asserted, which takes
-  two sampled edges.
+  three sampled edges for ``rst_n`` and two for ``ring_rst_n``.
 * The internal reset then lasts one cycle for each edge at which the pin was
   sampled low, far longer than the pulse that a register's clear needs.
 * A core reset drops the ring handshake's acknowledges. Once ``rst_n`` is
-  sampled high, the capture acknowledge rises again at the sixth edge and the
-  update acknowledge at the eighth, so with the pin sampled low at n edges an
-  acknowledge stays down for n + 4 clk cycles. The ring's synchroniser sees
+  sampled high, the capture acknowledge rises again at the seventh edge and
+  the update acknowledge at the ninth, so with the pin sampled low at n edges
+  an acknowledge stays down for n + 4 clk cycles. The ring's synchroniser sees
   that gap only if it is longer than one ``ring_clk`` period (50 ns) plus the
   setup and hold of its first flop. Three edges give 52.5 ns.
 * A ring reset drops the update and capture requests, and no new request can
@@ -375,19 +384,22 @@ edges at either end may fall in the sampling window.
   core's synchronisers see. The core then drops its acknowledges within five
   clk cycles, long before the ring's synchronisers leave reset.
 
+For ``rst_n`` the first and third rules both give three edges.
+
 No port accepts a transfer while the logic behind it is in reset.
 ``act_ready``, ``map_ready`` and ``res_valid`` are low during a core reset,
 and ``ring_busy`` is high during a ring reset.
 
 Each clear is therefore the end of an ordinary path of its own clock. The
-path starts at the second flop of the synchroniser and runs through the reset
-buffers and a register's clear arc to the macros' pins, the clock gates'
-enables and the output ports, where it must meet setup at the next edge.
+path starts at a unit's copy and runs through the reset buffers and a
+register's clear arc to the macros' pins, the clock gates' enables and the
+output ports, where it must meet setup at the next edge. The synchroniser
+reaches the copies' data pins only, in an ordinary path of one cycle.
 Recovery and removal checks cover only the release. OpenSTA times paths
 through clear arcs only when ``sta_preset_clear_arcs_enabled`` is set. The
 flow leaves it unset, because it would then also time every path from a
 cleared register into registers without a reset, whose values do not matter
-during a reset. Instead the func constraints bound the core reset tree at
+during a reset. Instead the func constraints bound the tree of every copy at
 2.5 ns, and the flow's reset path report times the clear-arc paths that end
 on an SRAM enable (MEN, WEN, REN and their BIST twins) or a clock gate
 enable. Address, data and mask pins are left out because a macro whose
