@@ -35,8 +35,10 @@ module mvem #(
   // C = ceil((L + d) / 2) + 1. A completion in cycle L enters the empty output
   // register of mvem_result at edge L + 1 and, with res_ready high, leaves at edge
   // L + 2. Its credit_return pulse comes from a register and is high in cycle L + 2,
-  // which gives d = 2 and 18 credits at two stages.
-  localparam int LATENCY = 16 + 8 * SOLVE_STAGES;
+  // which gives d = 2 and 18 credits at two stages. L follows the integrator's
+  // back half, which starts at the last solve output but not before cycle 21.
+  localparam int LAST_SOLVE = 5 + 8 * SOLVE_STAGES;
+  localparam int LATENCY = ((LAST_SOLVE > 21) ? LAST_SOLVE : 21) + 11;
   localparam int RETURN_DELAY = 2;
   localparam int CREDITS = (LATENCY + RETURN_DELAY + 1) / 2 + 1;
 

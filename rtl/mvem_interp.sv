@@ -46,8 +46,8 @@ module mvem_interp (
 
   // Stage k holds a compressor lookup in cycle k and a turbine lookup in
   // cycle k + 1, so the two maps share every stage.
-  logic [12:5] compressor_stage;
-  logic [12:5] turbine_stage;
+  logic [13:5] compressor_stage;
+  logic [13:5] turbine_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,10 +56,10 @@ module mvem_interp (
       comp_valid <= 1'b0;
       turb_valid <= 1'b0;
     end else begin
-      compressor_stage <= {compressor_stage[11:5], cmap_read};
-      turbine_stage <= {turbine_stage[11:5], tmap_read};
-      comp_valid <= compressor_stage[12];
-      turb_valid <= turbine_stage[12];
+      compressor_stage <= {compressor_stage[12:5], cmap_read};
+      turbine_stage <= {turbine_stage[12:5], tmap_read};
+      comp_valid <= compressor_stage[13];
+      turb_valid <= turbine_stage[13];
     end
   end
 
@@ -70,8 +70,8 @@ module mvem_interp (
   // FRACTIONS AND PARITIES
 
   // Fractions are held to [-8192, 8191] by the map index, so 14 bits carry them.
-  logic signed [13:0] fraction_x [5:7];
-  logic signed [13:0] fraction_y [5:10];
+  logic signed [13:0] fraction_x [5:6];
+  logic signed [13:0] fraction_y [5:9];
   logic [1:0]         parity [5:6];    // {odd_x, odd_y}
 
   always_ff @(posedge clk) begin
@@ -80,12 +80,10 @@ module mvem_interp (
     parity[5] <= tmap_read ? {tmap_odd_x, tmap_odd_y} : {cmap_odd_x, cmap_odd_y};
 
     fraction_x[6] <= fraction_x[5];
-    fraction_x[7] <= fraction_x[6];
     fraction_y[6] <= fraction_y[5];
     fraction_y[7] <= fraction_y[6];
     fraction_y[8] <= fraction_y[7];
     fraction_y[9] <= fraction_y[8];
-    fraction_y[10] <= fraction_y[9];
     parity[6] <= parity[5];
   end
 
@@ -128,7 +126,12 @@ module mvem_interp (
   // which the following stage adds together with the base value, because a
   // full 17 x 14 multiply does not fit a cycle at the slow corner. The low
   // partial product loses its bits 6:0, which never carry into the result.
-  logic [15:0] value [2];    // interpolated {flow, efficiency} fields, stage 12
+  // The three-input sum is registered before it is saturated.
+  //
+  // Every multiplier has its own copy of its step and fraction registers, so
+  // no operand bit drives more than one multiplier. The copies are marked to
+  // keep synthesis from merging them back into one register.
+  logic [15:0] value [2];    // interpolated {flow, efficiency} fields, stage 13
 
   for (genvar field = 0; field < 2; field++) begin : lane
 
@@ -136,32 +139,47 @@ module mvem_interp (
     logic [15:0]        corner10;
     logic [15:0]        corner01;
     logic [15:0]        corner11;
-    logic [15:0]        near_origin;      // g00, stage 7
-    logic [15:0]        far_origin;       // g01
-    logic signed [16:0] near_step;        // g10 - g00
-    logic signed [16:0] far_step;         // g11 - g01
+    logic signed [16:0] near_difference;
+    logic signed [16:0] far_difference;
+    logic [15:0]        near_origin;          // g00, stage 7
+    logic [15:0]        far_origin;           // g01
+    logic signed [16:0] near_step_high;       // g10 - g00, one copy a product
+    logic signed [16:0] near_step_low;
+    logic signed [16:0] far_step_high;        // g11 - g01
+    logic signed [16:0] far_step_low;
+    logic signed [6:0]  near_fraction_high;   // fx[13:7], one copy a product
+    logic [6:0]         near_fraction_low;    // fx[6:0]
+    logic signed [6:0]  far_fraction_high;
+    logic [6:0]         far_fraction_low;
     logic signed [23:0] near_high_full;
     logic signed [24:0] near_low_full;
     logic signed [23:0] far_high_full;
     logic signed [24:0] far_low_full;
     logic [15:0]        near_origin8;
     logic [15:0]        far_origin8;
-    logic signed [23:0] near_high;        // step * fx[13:7]
-    logic signed [16:0] near_low;         // (step * fx[6:0]) >> 7
+    logic signed [23:0] near_high;            // step * fx[13:7]
+    logic signed [16:0] near_low;             // (step * fx[6:0]) >> 7
     logic signed [23:0] far_high;
     logic signed [16:0] far_low;
-    logic signed [24:0] near_sum;         // 8 g00 + ((g10 - g00) * fx >> 7)
+    logic signed [24:0] near_sum;             // 8 g00 + ((g10 - g00) * fx >> 7)
     logic signed [24:0] far_sum;
-    logic [15:0]        near_line;        // gx0, stage 9
-    logic [15:0]        far_line;         // gx1
+    logic signed [21:0] near_total;           // near_sum >> 3, stage 9
+    logic signed [21:0] far_total;
+    logic [15:0]        near_line;            // gx0
+    logic [15:0]        far_line;             // gx1
+    logic signed [16:0] rise;
     logic [15:0]        near_line10;
-    logic signed [16:0] rise;             // gx1 - gx0
+    logic signed [16:0] rise_high_step;       // gx1 - gx0, one copy a product
+    logic signed [16:0] rise_low_step;
+    logic signed [6:0]  rise_fraction_high;   // fy[13:7]
+    logic [6:0]         rise_fraction_low;    // fy[6:0]
     logic signed [23:0] rise_high_full;
     logic signed [24:0] rise_low_full;
     logic [15:0]        near_line11;
     logic signed [23:0] rise_high;
     logic signed [16:0] rise_low;
     logic signed [24:0] rise_sum;
+    logic signed [21:0] rise_total;           // stage 12
 
     assign corner00 = corner[0][16*field +: 16];
     assign corner01 = corner[1][16*field +: 16];
@@ -169,18 +187,31 @@ module mvem_interp (
     assign corner11 = corner[3][16*field +: 16];
 
     // differences
+    assign near_difference = signed'({1'b0, corner10}) - signed'({1'b0, corner00});
+    assign far_difference = signed'({1'b0, corner11}) - signed'({1'b0, corner01});
+
     always_ff @(posedge clk) begin
       near_origin <= corner00;
       far_origin <= corner01;
-      near_step <= signed'({1'b0, corner10}) - signed'({1'b0, corner00});
-      far_step <= signed'({1'b0, corner11}) - signed'({1'b0, corner01});
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      near_step_high <= near_difference;
+      near_step_low <= near_difference;
+      far_step_high <= far_difference;
+      far_step_low <= far_difference;
+      near_fraction_high <= fraction_x[6][13:7];
+      near_fraction_low <= fraction_x[6][6:0];
+      far_fraction_high <= fraction_x[6][13:7];
+      far_fraction_low <= fraction_x[6][6:0];
     end
 
     // along x
-    assign near_high_full = near_step * signed'(fraction_x[7][13:7]);
-    assign near_low_full = near_step * signed'({1'b0, fraction_x[7][6:0]});
-    assign far_high_full = far_step * signed'(fraction_x[7][13:7]);
-    assign far_low_full = far_step * signed'({1'b0, fraction_x[7][6:0]});
+    assign near_high_full = near_step_high * near_fraction_high;
+    assign near_low_full = near_step_low * signed'({1'b0, near_fraction_low});
+    assign far_high_full = far_step_high * far_fraction_high;
+    assign far_low_full = far_step_low * signed'({1'b0, far_fraction_low});
 
     always_ff @(posedge clk) begin
       near_origin8 <= near_origin;
@@ -195,18 +226,29 @@ module mvem_interp (
     assign far_sum = signed'({6'd0, far_origin8, 3'd0}) + far_high + 25'(far_low);
 
     always_ff @(posedge clk) begin
-      near_line <= saturate(22'(near_sum >>> 3));
-      far_line <= saturate(22'(far_sum >>> 3));
+      near_total <= 22'(near_sum >>> 3);
+      far_total <= 22'(far_sum >>> 3);
     end
 
     // along y
+    assign near_line = saturate(near_total);
+    assign far_line = saturate(far_total);
+    assign rise = signed'({1'b0, far_line}) - signed'({1'b0, near_line});
+
     always_ff @(posedge clk) begin
       near_line10 <= near_line;
-      rise <= signed'({1'b0, far_line}) - signed'({1'b0, near_line});
     end
 
-    assign rise_high_full = rise * signed'(fraction_y[10][13:7]);
-    assign rise_low_full = rise * signed'({1'b0, fraction_y[10][6:0]});
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rise_high_step <= rise;
+      rise_low_step <= rise;
+      rise_fraction_high <= fraction_y[9][13:7];
+      rise_fraction_low <= fraction_y[9][6:0];
+    end
+
+    assign rise_high_full = rise_high_step * rise_fraction_high;
+    assign rise_low_full = rise_low_step * signed'({1'b0, rise_fraction_low});
 
     always_ff @(posedge clk) begin
       near_line11 <= near_line10;
@@ -217,7 +259,8 @@ module mvem_interp (
     assign rise_sum = signed'({6'd0, near_line11, 3'd0}) + rise_high + 25'(rise_low);
 
     always_ff @(posedge clk) begin
-      value[field] <= saturate(22'(rise_sum >>> 3));
+      rise_total <= 22'(rise_sum >>> 3);
+      value[field] <= saturate(rise_total);
     end
 
   end
@@ -225,8 +268,8 @@ module mvem_interp (
   // SURGE AND CHOKE
 
   // The surge word is needed only by compressor lookups, which come once a
-  // slot, so it is held for two cycles in each of three registers.
-  logic [31:0] surge_hold [3];
+  // slot, so it is held for two cycles in each of four registers.
+  logic [31:0] surge_hold [4];
 
   always_ff @(posedge clk) begin
     if (compressor_stage[6])
@@ -235,6 +278,8 @@ module mvem_interp (
       surge_hold[1] <= surge_hold[0];
     if (compressor_stage[10])
       surge_hold[2] <= surge_hold[1];
+    if (compressor_stage[12])
+      surge_hold[3] <= surge_hold[2];
   end
 
   logic [15:0] map_flow;
@@ -245,8 +290,8 @@ module mvem_interp (
   logic [15:0] corrected_flow;
 
   assign map_flow = value[1];
-  assign surge_flow = surge_hold[2][31:16];
-  assign choke_flow = surge_hold[2][15:0];
+  assign surge_flow = surge_hold[3][31:16];
+  assign choke_flow = surge_hold[3][15:0];
   assign surge_margin = surge_flow - map_flow;
   assign choke_excess = map_flow - choke_flow;
 
@@ -262,11 +307,11 @@ module mvem_interp (
   // OUTPUTS
 
   always_ff @(posedge clk) begin
-    if (compressor_stage[12]) begin
+    if (compressor_stage[13]) begin
       comp_flow <= corrected_flow;
       comp_inv_eff <= value[0];
     end
-    if (turbine_stage[12]) begin
+    if (turbine_stage[13]) begin
       turb_flow <= value[1];
       turb_eff <= value[0];
     end
