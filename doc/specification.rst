@@ -196,18 +196,35 @@ Cycle                  Work
                        the first solve stage
 5                      turbine corner banks and P (turbine) addressed; solve entry
 6, 7                   compressor and turbine corner words in registers
-6 to 13                compressor interpolation, surge and choke (result in 13)
-7 to 14                turbine interpolation (result in 14)
+6 to 14                compressor interpolation, surge and choke (result in 14)
+7 to 15                turbine interpolation (result in 15)
+15 to 26               integrators' front half: flows, exponent terms, powers and
+                       the new shaft speed
 5 + 8s                 output of solve stage s
-E = 5 + 8N             last solve output; the integrators start
+E = 5 + 8N             last solve output
+B = max(E, 21)         integrators' back half starts: throttle flow, boost, exhaust
+                       and 1/p_boost
 E + 10                 recirculation record back at the sequencer
-E + 10, E + 11         state bank B writes of words 2i and 2i+1
-E + 11                 result record to the result FIFO
+B + 10, B + 11         state bank B writes of words 2i and 2i+1
+B + 11                 result record to the result FIFO
 =====================  ==========================================================
 
-The completion latency is therefore L = 16 + 8N cycles (32 at two stages). The
-interpolator is shared: the compressor lookup runs one cycle ahead of the
-turbine lookup through the same registers.
+The back half needs the turbine flow of its own pass, which the front half
+forms in cycle 20, so at one solve stage it waits for the front half and
+starts in cycle 21 instead of cycle 13. The completion latency is therefore
+L = B + 11 cycles. The recirculation record does not wait for the back half.
+
+======  ==========  ==========  ===========  =========================  =============
+N       E           B           L            Credits and FIFO words, C  First result
+======  ==========  ==========  ===========  =========================  =============
+1       13          21          32           18                         35
+2       21          21          32           18                         35
+3       29          29          40           22                         43
+======  ==========  ==========  ===========  =========================  =============
+
+The first result is counted in cycles after the tick's edge, for a settled
+step whose words are ready. The interpolator is shared: the compressor lookup
+runs one cycle ahead of the turbine lookup through the same registers.
 
 Solve pass
 ~~~~~~~~~~
@@ -234,6 +251,58 @@ converged flag follow in cycle 1, so every multiply starts from a register.
 
 An assertion in ``mvem_solve`` checks that every input is answered by an
 output exactly eight cycles later.
+
+Interpolator pass
+~~~~~~~~~~~~~~~~~
+
+Each product along an axis is split at bit 7 of the fraction into two
+partial products of 17 x 7 bits, and the three-input sum with the base value
+is registered before it is saturated. Every partial product has its own copy
+of its difference and fraction registers, so no operand bit drives more than
+one multiplier. The compressor lookup runs in these cycles, the turbine
+lookup one cycle later.
+
+=====  ==================================================================
+Cycle  Work
+=====  ==================================================================
+5      fractions and parities in registers, macros read
+6      corner words at the macros' pins, corner routing, differences
+7      partial products along x
+8      three-input sum along x
+9      saturation of gx0 and gx1, rise gx1 - gx0
+10     partial products along y
+11     three-input sum along y
+12     saturation
+13     surge and choke extrapolation
+14     compressor result in the output registers (turbine result in 15)
+=====  ==================================================================
+
+Integrator pass
+~~~~~~~~~~~~~~~
+
+Each multiply of the integrators is a pair of 16 x 8 partial products, one on
+each byte of the narrower operand. The operands are selected into registers
+in cycle m, the partial products are registered in cycle m + 1, and their sum
+is formed in cycle m + 1, where it may take a third term (an old state value
+shifted left by 8, or a difference) and a saturation. The 16-bit operand has
+one register copy for each partial product. Seven multipliers serve the pass,
+each used at most twice, in cycles of different parity, so passes in
+neighbouring slots never meet on one.
+
+==============  ==========  ==========  =======================================
+Multiplier      First use   Second use  Sums formed
+==============  ==========  ==========  =======================================
+flow            15          16          wc, wtf
+exponent        17          20          wc x pic, wt x pit
+power           19          22          pc, pt - pc
+engine          18          B           wt, weng + fuel - wt
+gain            24          B + 2       n', pe'
+boost           B           B + 3       wthr, pb'
+reciprocal      B + 5       B + 8       t, ipb'
+==============  ==========  ==========  =======================================
+
+The table gives the operand cycle m of each use. Each sum is exact, so the
+results are those of the equations above.
 
 Recirculation
 ~~~~~~~~~~~~~
@@ -264,7 +333,7 @@ A new instance issues only with a free result credit, and a recirculation keeps
 its credit. A credit returns when its result word leaves on the result stream.
 The sequencer holds C = ceil((L + d) / 2) + 1 credits, where d is the delay
 from completion to the credit's return with ``res_ready`` high, and the result
-FIFO holds C words. A settled step with ``res_ready`` high therefore never
+FIFO holds C words. The result path gives d = 2. A settled step with ``res_ready`` high therefore never
 waits for a credit, and a stalled result stream never loses a word.
 
 Steps
@@ -285,7 +354,7 @@ stretches the step.
 
 With its words ready, instance 0 issues two cycles after the tick's edge, and
 its result word is presented L + 1 cycles after its issue, so the first result
-of a settled step comes 35 cycles after the tick at two stages.
+of a settled step comes L + 3 cycles after the tick.
 
 The peak workload is a throttle tip-out surge step in which every instance
 takes the same number of passes, so every solve stage recirculates. With D =
@@ -479,7 +548,11 @@ Budgets
 
 At the slow corner, 7.5 ns less 0.2 ns of uncertainty, the 5% derate and the
 scan multiplexer leaves about 5.9 ns of logic a stage, so a stage holds at
-most one 16 x 16 multiply and no carry-propagate add after it. An SRAM read
+most one 16 x 16 multiply and no carry-propagate add after it. The routed
+block of run fourth-pass lost about 3.5 ns of its worst paths to wire and
+load, so every stage of the interpolator and the integrators holds either
+one pair of partial products of at most 19 x 8 bits or one wide sum, and
+every multiplier has its own operand registers. An SRAM read
 (5.2 ns, about 6.0 ns with derate, setup and uncertainty) leaves no room for
 logic after the macro.
 
