@@ -331,8 +331,8 @@ def check_cap(summary, hits):
             raise RuntimeError("cap step %d lacks a capped, a one-pass or a two-pass instance" % number)
 
 
-TRAFFIC_CONFIG = dict(gain=0x6C00, tol=6, c_speed=0x8300, c_flow=0x7D00, inv_pamb=0x3F00,
-                      k_shaft=0x1800, k_boost=0x1400, k_exhaust=0x1C00, pass_cap=5)
+TRAFFIC_CONFIG = dict(gain=0x6C00, tol=6, c_speed=0x8300, c_flow=0x7D5B, inv_pamb=0x3F00,
+                      k_shaft=0x18C3, k_boost=0x14A7, k_exhaust=0x1C6E, pass_cap=5)
 
 
 def traffic_case():
