@@ -42,7 +42,10 @@ but setup (-3.122 ns) and hold (-0.107 ns) came out worse, so run
 fourth-pass stays the whole sign-off run of record.
 
 RTL freeze is declared at commit 8fe54dd. Later RTL changes need a reason
-from a report, a review or a failing test. The frozen RTL gives 87,234
+from a report, a review or a failing test. Commit f765d27 adds register
+stages to the interpolator and the integrators for the setup misses of runs
+fourth-pass and fifth-pass, and keeps the completion latency at two stages.
+No layout has been run on it yet. The frozen RTL gives 87,234
 cells of 1,292,996 um2 and 14 SRAMs of 780,223 um2 in the final database
 of run fourth-pass, 50.22% of the L core of the 2376.96 x 2381.40 um die;
 52% would need a die of 2336.60 x 2340.97 um (`make check-utilisation`).
@@ -63,10 +66,10 @@ sign-off run.
 | Surge issue (`surge_issue_cycles`) | 128 by the specification's issue rate (no maximum in the limits) | 128 (512 - 2 x 192), no idle slot | bench, commit 8fe54dd |
 | Step latency, tick to first result | recorded | 35 cycles | bench, commit 8fe54dd |
 | Bench on the synthesised and final netlists, memory BIST included | every run | 22 of 22 | gatesim, run fourth-pass |
-| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, bench of this commit on the RTL of 8fe54dd |
-| Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, commit 8fe54dd |
-| Coverage, lines and branches | 90% each | 99.2% and 98.6% | coverage, commit 8fe54dd |
-| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 62,038 | synthesis of commit 8fe54dd (56,966 at f25f721, which the sign-off size check passed) |
+| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, commit cf54dd3 (27 of 30 on the RTL of 8fe54dd) |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 | mutants, commit cf54dd3 (17 of 20 at 8fe54dd) |
+| Coverage, lines and branches | 90% each | 99.5% and 99.0% | coverage, commit cf54dd3 |
+| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 64,580 | synthesis of commit f765d27 (62,038 at 8fe54dd, 56,966 at f25f721, which the sign-off size check passed) |
 | SRAMs | 14 | 14 | synthesis |
 | Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.315 ns, TNS -183.6 ns after the ECO (third-pass-final without repair: -2.617 ns) | sign-off, run fourth-pass (RTL 8fe54dd) |
 | Hold, both corners | 0 | func met at the slow corner, -0.004 ns fast (1 endpoint); shift -0.148 ns (scan_in[3], 2 endpoints) | sign-off, run fourth-pass |
@@ -80,23 +83,21 @@ sign-off run.
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.55 times (386 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10 | own script, run fourth-pass |
 | Utilisation over the L | 52% | 50.22% (52% needs 2336.60 x 2340.97 um) | own script, run fourth-pass |
 
-Surviving mutants (draw of the current RTL). The unreset first stage of the
-capture request synchroniser is now caught: a capture raised inside a core
-reset, released at each clk phase of three ring periods, must finish the
-same number of ring edges after its acknowledge. Six survive, each judged
-unobservable at the ports by argument and by port traces of every bench run
-(and two randomised runs at 20 seeds), which is not a proof:
+Surviving mutants (draw of the current RTL, commit cf54dd3). Five survive,
+each judged unobservable at the ports by argument, which is not a proof:
 
-- bit 12 of the integrator's carried exhaust pressure at entry 60, and bit 5
-  of solve stage 0's `iterate_4`, inverted on load: each register is loaded
-  once and read two edges later, so the inversion applies twice and cancels;
+- bit 11 of an inner entry of the integrator's new exhaust pressure chain,
+  and bit 5 of solve stage 0's `iterate_4`, inverted on load: each register
+  is loaded once and read two edges later, so the inversion applies twice
+  and cancels;
 - the sequencer's `state_due` and the map index's `solve_valid` without
   reset: the only change is one load, at the first edge of a reset, into data
   registers that every issue reloads before they are read;
-- the integrator's turbine efficiency load condition: the result holds for
-  two cycles, so the late load takes the same value before it is used;
 - the turbine flow chain shifting without its valid bit: the wrong value
   reaches only the turbine flow of state word 1, which nothing reads.
+
+The port traces and randomised runs that backed these arguments were made on
+the RTL of 8fe54dd and have not been repeated.
 
 Known weaknesses: the compressor, turbine and throttle flows of state word 1
 are written back but never read, by the model or at a port, so a fault in
