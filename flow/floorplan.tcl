@@ -5,10 +5,12 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
-# SYNTHESISED AREA
+# SYNTHESIS BUFFERS
 if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
+
+# SYNTHESISED AREA
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -28,17 +30,7 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The estimate adds the scan twin of every flop and the growth from the clock tree and repair, so that 52% holds
-# after those steps and not only after synthesis.
-proc master_area {name} {
-  set master [[ord::get_db] findMaster $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-set scan_area [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area sg13g2_dfrbpq_1])}]
-set final_cell_area [expr {($cell_area + $scan_area) * $::env(REPAIR_GROWTH)}]
-set l_core_area [expr {($macro_area + $final_cell_area) / ($::env(L_UTILIZATION) / 100.0)}]
-
+# The die is a fixed input. The arms must still hold the macro rows and their channels.
 foreach library [[ord::get_db] getLibs] {
   if {[$library findSite CoreSite] ne "NULL"} {
     set site [$library findSite CoreSite]
@@ -68,30 +60,22 @@ set margin_south $row_height
 set margin_north [expr {11 * $row_height}]
 set feeder_band $::env(FEEDER_BAND)
 
+# Each half of the die must hold whole sites and rows after its margin, so that the notch falls on the grid.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set arm_sites [expr {($die_width / 2 - $margin_west) / $site_width}]
+set arm_rows [expr {($die_height / 2 - $margin_south) / $row_height}]
+if {abs($arm_sites - round($arm_sites)) > 1e-6 || abs($arm_rows - round($arm_rows)) > 1e-6} {
+  error "die $die_width x $die_height um is off the grid of [expr {2 * $site_width}] x [expr {2 * $row_height}] um"
+}
+
 # The south arm holds four map banks and five channels, the north arm one state bank and a unit channel.
 set min_width [expr {max($margin_west + $margin_east + 4 * $map_width + 5 * $channel,
   2 * ($margin_west + $state_width + $::env(UNIT_CHANNEL)))}]
 set min_arm [expr {3 * $macro_height + 2 * $::env(UNIT_CHANNEL) + 2 * $channel + $::env(INTERP_CHANNEL) + $feeder_band}]
-set side [expr {sqrt(4.0 / 3.0 * $l_core_area)}]
-set core_width [expr {max($side, $min_width - $margin_west - $margin_east)}]
-set core_height [expr {max(4.0 / 3.0 * $l_core_area / $core_width, 2 * $min_arm)}]
-set arm_rows [expr {int(ceil($core_height / 2 / $row_height))}]
-set arm_sites [expr {int(ceil($core_width / 2 / $site_width))}]
-proc l_core_area {sites rows} {
-  set width [expr {2 * ($::margin_west + $sites * $::site_width)}]
-  set height [expr {2 * ($::margin_south + $rows * $::row_height)}]
-  return [expr {($width - $::margin_west - $::margin_east) * ($height - $::margin_south - $::margin_north) -
-    ($width / 2 - $::margin_east) * ($height / 2 - $::margin_north)}]
+if {$die_width < $min_width || $die_height - $margin_south - $margin_north < 2 * $min_arm} {
+  error "die $die_width x $die_height um cannot hold the macro rows"
 }
-while {[l_core_area $arm_sites $arm_rows] < $l_core_area} {
-  if {$core_width > $side || $arm_sites * $site_width > $arm_rows * $row_height} {
-    incr arm_rows
-  } else {
-    incr arm_sites 8
-  }
-}
-set die_width [expr {2 * ($margin_west + $arm_sites * $site_width)}]
-set die_height [expr {2 * ($margin_south + $arm_rows * $row_height)}]
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 set core_x1 [expr {$die_width - $margin_east}]
@@ -236,13 +220,19 @@ foreach inst $placed {
 }
 
 # SUMMARY
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set scan_area [expr {$flops * ([master_area sg13g2_sdfrbpq_1] - [master_area sg13g2_dfrbpq_1])}]
 set l_area [expr {($core_x1 - $margin_west) * ($core_y1 - $margin_south) - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
 set summary [open $build/floorplan.txt w]
-foreach {key value} [list die_width_um $die_width die_height_um $die_height notch_x_um $notch_x notch_y_um $notch_y \
-    core_l_area_um2 $l_area macro_area_um2 $macro_area synth_cell_area_um2 $cell_area flops $flops \
-    scan_area_um2 $scan_area final_cell_area_um2 $final_cell_area \
-    utilization_estimate_pct [expr {100.0 * ($macro_area + $final_cell_area) / $l_area}] \
-    utilization_now_pct [expr {100.0 * ($macro_area + $cell_area) / $l_area}]] {
+foreach {key value} [list die_width_um $die_width die_height_um $die_height die_area_um2 [expr {$die_width * $die_height}] \
+    notch_x_um $notch_x notch_y_um $notch_y core_l_area_um2 $l_area macro_area_um2 $macro_area \
+    synth_cell_area_um2 $cell_area flops $flops scan_area_um2 $scan_area \
+    utilization_now_pct [expr {100.0 * ($macro_area + $cell_area) / $l_area}] \
+    utilization_scan_pct [expr {100.0 * ($macro_area + $cell_area + $scan_area) / $l_area}]] {
   puts $summary [format "%-26s %.2f" $key $value]
 }
 close $summary

@@ -43,6 +43,8 @@ set core_notch [odb::Rect]
 $core_notch init [$notch xMin] [$notch yMin] [$core xMax] [$core yMax]
 set l_area [expr {[um [$core dx]] * [um [$core dy]] - [um [$core_notch dx]] * [um [$core_notch dy]]}]
 puts "outline [um $width] x [um $height] um, notch from ([um [$notch xMin]], [um [$notch yMin]]), L core [format %.0f $l_area] um2"
+check {abs([um $width] - $::env(DIE_WIDTH)) < 0.001 && abs([um $height] - $::env(DIE_HEIGHT)) < 0.001} \
+  "outline is the fixed $::env(DIE_WIDTH) x $::env(DIE_HEIGHT) um"
 
 set blocked 0
 foreach blockage [$block getBlockages] {

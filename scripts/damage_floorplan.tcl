@@ -33,6 +33,12 @@ switch $::env(DAMAGE) {
       }
     }
   }
+  outline {
+    set die [$block getDieArea]
+    set wider [odb::Rect]
+    $wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 960}] [$die yMax]
+    $block setDieArea $wider
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }

@@ -82,5 +82,5 @@ reason = "flops are replaced by their scan twins at the floorplan and stitched i
 mode = "func"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
-sources.VDD = [["TopMetal1", 11.80, 396.90], ["TopMetal1", 11.80, 1190.70], ["TopMetal1", 11.80, 1984.50], ["TopMetal1", 585.24, 10.00], ["TopMetal1", 1773.72, 10.00]]
-sources.VSS = [["TopMetal1", 29.80, 396.90], ["TopMetal1", 29.80, 1190.70], ["TopMetal1", 29.80, 1984.50], ["TopMetal1", 603.24, 10.00], ["TopMetal1", 1791.72, 10.00]]
+sources.VDD = [["TopMetal1", 11.80, 389.34], ["TopMetal1", 11.80, 1168.02], ["TopMetal1", 11.80, 1946.70], ["TopMetal1", 576.36, 10.00], ["TopMetal1", 1747.08, 10.00]]
+sources.VSS = [["TopMetal1", 29.80, 389.34], ["TopMetal1", 29.80, 1168.02], ["TopMetal1", 29.80, 1946.70], ["TopMetal1", 594.36, 10.00], ["TopMetal1", 1765.08, 10.00]]

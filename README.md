@@ -49,10 +49,12 @@ of run fourth-pass, 50.22% of the L core of the 2376.96 x 2381.40 um die;
 The netlist is about twice the plan's estimate of 31,000 cells
 (runs/size.rst, runs/booth.rst).
 
-The IR sources in signoff/mvem.toml are the grid's taps on the outline that
-the current RTL gives (2376.96 x 2381.40 um). `make check-sources` compares
-them with the taps that the grid stage placed, in CI and before the
-sign-off run.
+The outline is now fixed at 2341.44 x 2336.04 um (5,469,697 um2, within
+the specification's 5,470,000 um2), which is the 52% outline above snapped
+to whole sites and rows (runs/synthesis_delay.rst). The IR sources in
+signoff/mvem.toml are the grid's taps on that outline. `make check-sources`
+compares them with the taps that the grid stage placed, in CI and before
+the sign-off run.
 
 ## Targets
 
