@@ -76,3 +76,61 @@ proc require_connected_supplies {{legalised 0}} {
     }
   }
 }
+
+# The buffer that a port meets, or nothing when the port meets logic, several cells or none.
+proc port_buffer {term} {
+  set net [$term getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    return ""
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+# A port on a tie cell's net never switches.
+proc tied_port {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every port that switches and that no clock enters must meet a buffer. A port that meets nothing yet (a scan
+# port before stitching) is left open.
+proc require_port_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set bare {}
+  set buffered 0
+  set tied 0
+  set open 0
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND} || [$term getName] in $clock_ports} continue
+    if {[$term getNet] eq "NULL" || [llength [[$term getNet] getITerms]] == 0} {
+      incr open
+    } elseif {[tied_port $term]} {
+      incr tied
+    } elseif {[port_buffer $term] eq ""} {
+      lappend bare [$term getName]
+    } else {
+      incr buffered
+    }
+  }
+  puts "port buffers: $buffered ports buffered, $tied tied, $open open, [llength $bare] bare"
+  if {[llength $bare]} {
+    error "[llength $bare] ports meet no buffer: [lrange $bare 0 9]"
+  }
+}

@@ -38,6 +38,7 @@ export SYNTH_REPEATABLE_BUILD = 1
 
 # FLOORPLAN
 export REMOVE_ABC_BUFFERS = 1
+export PORT_BUFFER = sg13g2_buf_4
 # The outline was fixed at RTL freeze. Run fourth-pass's final database needs 2336.60 x 2340.97 um for 52% over the
 # L (check_utilisation), which is snapped here to whole sites and rows in each half (0.96 x 7.56 um), the height
 # down and the width up, so that the area of 5,469,697 um2 stays within the specification's 5,470,000 um2.

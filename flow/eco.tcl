@@ -87,3 +87,4 @@ set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_st
 detailed_route {*}$route_options
 repair_antenna_nets $route_options
 summarise_route 5_3_eco $reports/5_3_eco_drc.rpt
+require_port_buffers

@@ -10,6 +10,14 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
+# PORT BUFFERS
+# Every port but the clocks meets a buffer of its own, so that its load and drive do not hang on the logic behind
+# it. buffer_ports passes over inputs held by case analysis, so test_mode is freed for it. The scan ports drive
+# nothing until the chains are stitched, which buffers them then.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs -buffer_cell [lindex [get_lib_cells $::env(PORT_BUFFER)] 0]
+read_constraints
+
 # SYNTHESISED AREA
 set cell_area 0.0
 set macro_area 0.0

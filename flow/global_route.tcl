@@ -95,4 +95,5 @@ report_stage_timing 5_1_global_route
 report_clock_arrival 5_1_global_route
 
 save_stage 5_1_global_route
+require_port_buffers
 require_connected_supplies 1

@@ -1,6 +1,17 @@
 source $::env(FLOW_DIR)/common.tcl
 load_stage $build/3_2_detail_place.odb
 
+# PORT BUFFERS
+# The port buffers are marked don't-touch, so that no later repair removes or sizes them. The mark waits until
+# here because global_connect passes over a don't-touch cell, which would leave its supply pins open.
+require_port_buffers
+foreach term [[ord::get_db_block] getBTerms] {
+  set buffer [port_buffer $term]
+  if {$buffer ne ""} {
+    $buffer setDoNotTouch 1
+  }
+}
+
 # TIE CELLS
 # Flops without a reset have their reset pin tied high, so the one tie cell is split into one beside each load.
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins sg13g2_tielo/L_LO]
@@ -51,5 +62,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 save_stage 3_3_repair
+require_port_buffers
 require_legal_macros
 require_connected_supplies 1

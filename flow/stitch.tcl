@@ -125,6 +125,39 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
 }
 
+# A scan port's buffer stands at its pin.
+proc place_at_pin {inst term} {
+  set pin [[lindex [$term getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  $inst setLocation [$core xMin] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_port_buffer {term} {
+  set block [ord::get_db_block]
+  set name "port_buffer_[regsub -all {\W+} [$term getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
+  place_at_pin $buffer $term
+  return $buffer
+}
+
+# The net behind an input port's buffer. A scan input drives nothing before stitching, so it gets its buffer here.
+proc buffered_input {name} {
+  set block [ord::get_db_block]
+  set net [port_net $name]
+  set term [$block findBTerm $name]
+  set buffer [port_buffer $term]
+  if {$buffer eq ""} {
+    if {[llength [$net getITerms]]} {
+      error "port $name drives logic without a buffer"
+    }
+    set buffer [new_port_buffer $term]
+    connect_pin $buffer A $net
+    connect_pin $buffer X [odb::dbNet_create $block "[$buffer getName]_out"]
+  }
+  return [[$buffer findITerm X] getNet]
+}
+
 # The scan output is held at 0 outside test mode by an AND gate with test_mode, as the RTL's constant was.
 proc drive_scan_out {index last} {
   set block [ord::get_db_block]
@@ -137,14 +170,15 @@ proc drive_scan_out {index last} {
   }
   set out [odb::dbNet_create $block "scan_out_$index"]
   $term connect $out
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
   connect_pin $gate A [pin_net $last Q]
-  connect_pin $gate B [port_net test_mode]
-  connect_pin $gate X $out
-  set pin [[lindex [$term getBPins] 0] getBBox]
-  set core [[ord::get_db_block] getCoreArea]
-  $gate setLocation [$core xMin] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $gate setPlacementStatus PLACED
+  connect_pin $gate B [buffered_input test_mode]
+  connect_pin $gate X $gated
+  place_at_pin $gate $term
+  set buffer [new_port_buffer $term]
+  connect_pin $buffer A $gated
+  connect_pin $buffer X $out
 }
 
 proc stitch_chains {} {
@@ -154,11 +188,11 @@ proc stitch_chains {} {
   set chains [split_chains [serpentine [flop_strings $core] $band] $::env(SCAN_CHAINS_CORE)]
   lappend chains {*}[split_chains [serpentine [flop_strings $ring] $band] $::env(SCAN_CHAINS_RING)]
 
-  set enable [port_net scan_en]
+  set enable [buffered_input scan_en]
   set report [open $::build/scan_chains.txt w]
   set index 0
   foreach chain $chains {
-    set source [port_net "scan_in\[$index\]"]
+    set source [buffered_input "scan_in\[$index\]"]
     foreach flop $chain {
       connect_pin $flop SCE $enable
       connect_pin $flop SCD $source

@@ -186,6 +186,22 @@ if {[llength $unmatched]} {
   pass "every signal pin on its interface's edge"
 }
 
+# PORT BUFFERS
+# Every port but the clocks and the tied outputs meets exactly one cell, a buffer.
+set bare {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND} || [$term getName] in {clk ring_clk}} continue
+  set net [$term getNet]
+  if {$net ne "NULL" && [lsearch -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] sg13g2_tie*] >= 0} {
+    continue
+  }
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1 ||
+      ![string match sg13g2_buf_* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    lappend bare [$term getName]
+  }
+}
+check {[llength $bare] == 0} "every port but the clocks meets a buffer ([llength $bare] do not: [lrange $bare 0 4])"
+
 # SUPPLY TAPS
 # Five TopMetal1 pads a rail: the west edge at 1/6, 1/2 and 5/6 of the height, the south edge at 1/4 and 3/4.
 set margin [expr {round(60 * $dbu)}]

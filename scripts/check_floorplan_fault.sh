@@ -20,7 +20,7 @@ expect_failure() {
 }
 
 expect_failure missing_database "$work/none.odb"
-for damage in macro_orientation result_pin_side extra_supply_pin broken_chain outline; do
+for damage in macro_orientation result_pin_side extra_supply_pin broken_chain outline bare_port; do
   CHECK_SOURCE=$source CHECK_DB=$work/$damage.odb DAMAGE=$damage $openroad scripts/damage_floorplan.tcl > "$work/make_$damage.log" 2>&1
   expect_failure "$damage" "$work/$damage.odb"
 done

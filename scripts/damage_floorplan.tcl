@@ -39,6 +39,18 @@ switch $::env(DAMAGE) {
     $wider init [$die xMin] [$die yMin] [expr {[$die xMax] + 960}] [$die yMax]
     $block setDieArea $wider
   }
+  bare_port {
+    set net [[$block findBTerm step_tick] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set buffered [[$buffer findITerm X] getNet]
+    foreach iterm [$buffered getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }

@@ -24,6 +24,19 @@ switch $::env(DAMAGE) {
     $block clearGlobalConnect
     require_connected_supplies
   }
+  bare_port {
+    set net [[$block findBTerm step_tick] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set buffered [[$buffer findITerm X] getNet]
+    foreach iterm [$buffered getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    require_port_buffers
+  }
   default {
     error "unknown damage $::env(DAMAGE)"
   }

@@ -45,6 +45,8 @@ expect_failure illegal_macro "illegal macros" env DAMAGE=illegal_macro DAMAGE_DB
   $openroad scripts/damage_flow.tcl
 expect_failure unconnected_supply "supply pins are unconnected" env DAMAGE=unconnected_supply \
   DAMAGE_DB="$FLOW_BUILD/2_4_grid.odb" $openroad scripts/damage_flow.tcl
+expect_failure bare_port "ports meet no buffer: step_tick" env DAMAGE=bare_port DAMAGE_DB="$FLOW_BUILD/2_4_grid.odb" \
+  $openroad scripts/damage_flow.tcl
 
 echo "flow faults: $caught caught, $missed missed"
 [ "$missed" -eq 0 ]
