@@ -18,7 +18,7 @@ COMMON = flow/common.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,C
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco finish views gds layout
+  eco finish views gds layout pin-order pin-order-fault
 
 all: place
 
@@ -137,6 +137,18 @@ gds: finish
 	    -rd lefs=$(PNG_LEFS) -rd out=$$build/6_final.png'
 
 layout: gds views
+
+# PIN ORDER
+# Written from the final database and held to the interface's port table and each interface's edge.
+PIN_DB ?= $(FLOW_BUILD)/6_final.odb
+PIN_SOURCE ?= the final database
+
+pin-order:
+	CHECK_DB=$(PIN_DB) PIN_ORDER=doc/pin_order.csv INTERFACE=doc/interface.rst PIN_SOURCE="$(PIN_SOURCE)" \
+	  $(OPENROAD) scripts/pin_order.tcl
+
+pin-order-fault:
+	bash scripts/pin_order_fault.sh $(PIN_DB)
 
 # CHECKS
 PLACED = $(FLOW_BUILD)/3_2_detail_place.odb
