@@ -227,7 +227,7 @@ ROUTED_DB ?= $(FLOW_BUILD)/6_final.odb
 POWER_OUT = build/signoff-power
 
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-clock-tree check-clock-tree-fault \
-  check-power check-power-fault check-utilisation check-utilisation-fault check-assertions check-assertions-fault \
+  check-power check-power-fault em-ir-report check-utilisation check-utilisation-fault check-assertions check-assertions-fault \
   check-reset-paths
 
 check-scan:
@@ -258,6 +258,16 @@ check-power:
 
 check-power-fault:
 	bash scripts/check_power_fault.sh $(ROUTED_DB) $(POWER_OUT)/ir
+
+# The tables for the chip's grid from the whole sign-off run. They are written whether or not the grid meets its
+# limits, and only a run that could not judge fails.
+EM_IR_SOURCE ?= the whole sign-off run's IR files on the final database
+
+em-ir-report:
+	@POWER_FIGURES=$(SIGNOFF_OUT)/report.json POWER_SOURCE="$(EM_IR_SOURCE)" \
+	  POWER_TITLE="Cubeb-MVEM electromigration and static drop" \
+	  bash scripts/check_power.sh $(ROUTED_DB) $(SIGNOFF_OUT)/ir doc/em_ir_report.rst; \
+	  status=$$?; [ $$status -le 1 ]
 
 check-utilisation:
 	CHECK_DB=$(UTILISATION_DB) $(OPENROAD) scripts/check_utilisation.tcl

@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+import traceback
 from collections import defaultdict
 from pathlib import Path
 
@@ -124,6 +125,7 @@ def read_grid(path):
     vias = defaultdict(Shapes)
     macros = Shapes()
     cells = Shapes()
+    taps = defaultdict(list)
     for row in read_table(path, GRID_HEADER):
         net, kind, layer = row[0], row[1], row[2]
         box = tuple(number(value, f"{path}: {row}") for value in row[3:7])
@@ -135,9 +137,43 @@ def read_grid(path):
             macros.add(box, net)
         elif kind == "cell":
             cells.add(box, net)
+        elif kind == "tap":
+            taps[net].append((layer, box))
         else:
             raise CheckError(f"{path}: unknown kind {kind!r}")
-    return wires, vias, macros, cells
+    return (wires, vias, macros, cells), taps
+
+
+def read_solver_power(path):
+    """Total power (W) that the IR solver reports for one net."""
+    if not path.is_file():
+        raise CheckError(f"missing solver log {path}")
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*Total power\s*:\s*(\S+)\s*W\s*$", line)
+        if match:
+            return number(match.group(1), f"{path}: total power")
+    raise CheckError(f"{path}: no total power")
+
+
+def tap_currents(rows, region, path):
+    """Current leaving one tap: the sum over segments with exactly one node inside the tap's source region, which
+    the solver holds at the supply, so that every such segment carries current away from it."""
+    layer, (x0, y0, x1, y1) = region
+
+    def inside(name, x, y):
+        return (name == layer and x0 - TOLERANCE <= x <= x1 + TOLERANCE and
+                y0 - TOLERANCE <= y <= y1 + TOLERANCE)
+
+    total = 0.0
+    count = 0
+    for number_, row in enumerate(rows, start=2):
+        where = f"{path}:{number_}"
+        first = inside(row[0], number(row[1], where), number(row[2], where))
+        second = inside(row[3], number(row[4], where), number(row[5], where))
+        if first != second:
+            total += abs(number(row[6], where))
+            count += 1
+    return total, count
 
 
 # CURRENTS
@@ -204,6 +240,8 @@ def main():
     parser.add_argument("--em-fraction", type=float, default=0.6)
     parser.add_argument("--source", default="", help="name of the run and database, for the excerpt")
     parser.add_argument("--excerpt", type=Path)
+    parser.add_argument("--figures", type=Path, help="the sign-off run's report.json, for the workload")
+    parser.add_argument("--title", help="title of the excerpt, which makes it a document of its own")
     args = parser.parse_args()
 
     lines = []
@@ -229,7 +267,23 @@ def main():
     for index, layer in enumerate(layers[1:-1], start=1):
         if kinds[layer] == "CUT" and kinds[layers[index - 1]] == "ROUTING" and kinds[layers[index + 1]] == "ROUTING":
             cut_between[layers[index - 1], layers[index + 1]] = layer
-    grid = read_grid(args.geometry / "grid.csv")
+    grid, taps = read_grid(args.geometry / "grid.csv")
+
+    # WORKLOAD
+    # The sign-off run's figures give the bench's peak window and the power that the drop and currents come from.
+    if args.figures:
+        if not args.figures.is_file():
+            raise CheckError(f"missing figures {args.figures}")
+        figures = json.loads(args.figures.read_text()).get("figures", {})
+        wanted = ["bench_peak_from_ns", "bench_peak_to_ns", "power_mw", "macro_power_mw"]
+        missing = [name for name in wanted if name not in figures]
+        if missing:
+            raise CheckError(f"{args.figures}: no figure {', '.join(missing)}")
+        say(f"Workload: the bench's peak window from {figures['bench_peak_from_ns']:.0f} ns to "
+            f"{figures['bench_peak_to_ns']:.0f} ns, {figures['power_mw']:.1f} mW at the typical corner, of which the "
+            f"SRAMs take {figures['macro_power_mw']:.1f} mW from the typical-only SRAM model, so every figure below "
+            f"is an estimate in that share.")
+        say()
 
     # IR DROP
     nets = args.nets.split(",")
@@ -264,9 +318,11 @@ def main():
     say()
     summary = {}
     others = defaultdict(int)
+    current_rows = {}
     for net in nets:
         path = args.ir / f"{net}.current.csv"
         rows = read_table(path, CURRENT_HEADER)
+        current_rows[net] = rows
         judged, counts, unmatched = classify(net, rows, pins, grid, cut_between, path)
         for kind, count in counts.items():
             others[kind] += count
@@ -279,26 +335,72 @@ def main():
                 raise CheckError(f"{net} {kind} on {layer} at {place} has no width or cuts")
             allowed = args.em_fraction * density[layer] * size
             ratio = current * 1000 * args.scale / allowed
-            entry = summary.setdefault(layer, {"count": 0, "over": 0, "worst": (0.0, None, None)})
+            entry = summary.setdefault(layer, {"count": 0, "over": 0, "worst": (0.0, None, None, 0.0)})
             entry["count"] += 1
             if ratio > 1:
                 entry["over"] += 1
             if ratio > entry["worst"][0]:
-                entry["worst"] = (ratio, net, place)
+                entry["worst"] = (ratio, net, place, current * 1000 * args.scale)
     layer_rows = []
     for layer in [layer for layer in layers if layer in summary]:
         entry = summary[layer]
-        ratio, net, place = entry["worst"]
+        ratio, net, place, worst_current = entry["worst"]
         unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
         where = f"{net} ({place[0]:.1f}, {place[1]:.1f})" if place else "-"
-        layer_rows.append([layer, f"{density[layer]} {unit}", entry["count"], f"{ratio:.3f}", entry["over"], where])
+        derated = args.em_fraction * density[layer]
+        layer_rows.append([layer, f"{density[layer]:g} {unit}", f"{derated:.3g}", entry["count"],
+                           f"{ratio * derated:.3f}", f"{worst_current:.3f}", f"{ratio:.3f}", entry["over"], where])
         if entry["over"]:
             failures.append(f"{layer}: {entry['over']} segments over {args.em_fraction:.0%} of the limit, worst "
                             f"{ratio:.2f}")
-    table(["Layer", "LEF limit", "Judged", "Worst ratio", "Over", "Worst place (um)"], layer_rows)
+    table(["Layer", "LEF limit", f"At {args.em_fraction:.0%}", "Judged", f"Worst at {args.scale} x",
+           f"Its current at {args.scale} x (mA)", "Worst ratio", "Over", "Worst place (um)"], layer_rows)
+    say()
+    say(f"A density is in the limit's unit, mA per um of width or mA per cut, and a ratio is the density at "
+        f"{args.scale} x peak over {args.em_fraction:.0%} of the LEF's limit.")
     say()
     say("Segments not judged as grid: " + ", ".join(f"{count} {kind}" for kind, count in sorted(others.items())
                                                    if kind not in ("wire", "via", "wire across shapes")))
+
+    # SUPPLY TAPS
+    # The solver holds a square of the tap's width, centred on the tap, at the supply. The currents leaving those
+    # squares must add up to the rail's current, which shows that the squares are the solver's sources. The chip's
+    # TopMetal2 rail and TopVia2 cuts are sized for each tap at the same derating.
+    say()
+    say(f"Supply taps at {args.scale} x peak, with the TopMetal2 width and TopVia2 cuts that "
+        f"{args.em_fraction:.0%} of the LEF's limit needs")
+    say()
+    tap_rows = []
+    for net in nets:
+        if len(taps[net]) == 0:
+            raise CheckError(f"no supply tap of {net} in {args.geometry / 'grid.csv'}")
+        watts = read_solver_power(args.ir / f"{net}.log")
+        rail = watts / args.supply
+        carried = 0.0
+        for layer, (x0, y0, x1, y1) in sorted(taps[net], key=lambda tap: (tap[1][0] > 100, tap[1][1], tap[1][0])):
+            half = min(x1 - x0, y1 - y0) / 2
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            current, count = tap_currents(current_rows[net], (layer, (x - half, y - half, x + half, y + half)),
+                                          args.ir / f"{net}.current.csv")
+            if count == 0:
+                raise CheckError(f"{net} tap at ({x:.2f}, {y:.2f}) meets no segment of the solver's grid")
+            carried += current
+            scaled = current * 1000 * args.scale
+            edge = "west" if x < y else "south"
+            width = {name: scaled / (args.em_fraction * density[name]) for name in ("TopMetal2", "TopVia2")
+                     if name in density}
+            if len(width) != 2:
+                raise CheckError(f"no DCCURRENTDENSITY for TopMetal2 or TopVia2 in {args.lef}")
+            tap_rows.append([net, f"({x:.2f}, {y:.2f})", edge, layer, f"{current * 1000:.2f}", f"{scaled:.2f}",
+                             f"{100 * current / rail:.1f}", f"{width['TopMetal2']:.2f}",
+                             f"{math.ceil(width['TopVia2'])}"])
+        if abs(carried - rail) > 0.01 * rail:
+            failures.append(f"{net} taps carry {carried * 1000:.2f} mA, but the solver's {watts * 1000:.1f} mW at "
+                            f"{args.supply} V gives {rail * 1000:.2f} mA")
+        tap_rows.append([net, "all", "", "", f"{carried * 1000:.2f}", f"{carried * 1000 * args.scale:.2f}",
+                         f"{100 * carried / rail:.1f}", "", ""])
+    table(["Rail", "Tap centre (um)", "Edge", "Layer", "At peak (mA)", f"At {args.scale} x (mA)", "Share (%)",
+           "TopMetal2 width (um)", "TopVia2 cuts"], tap_rows)
 
     # CLOCK TRUNKS
     # The platform's RC settings leave out TopMetal1, so a trunk wire there takes the LEF's area and edge
@@ -359,6 +461,9 @@ def main():
     say(f"check_power: {'FAIL' if failures else 'PASS'}")
     if args.excerpt:
         header = [f"Source: {args.source}", ""] if args.source else []
+        if args.title:
+            header = [args.title, "=" * len(args.title), "",
+                      f"Generated by scripts/check_power.py (make em-ir-report) from {args.source or args.ir}.", ""]
         args.excerpt.write_text("\n".join(header + lines) + "\n")
     return 1 if failures else 0
 
@@ -368,4 +473,8 @@ if __name__ == "__main__":
         sys.exit(main())
     except CheckError as error:
         print(f"check_power: cannot run: {error}")
-        sys.exit(1)
+        sys.exit(2)
+    except Exception:
+        traceback.print_exc()
+        print("check_power: cannot run: crashed")
+        sys.exit(2)

@@ -18,9 +18,15 @@ done
 # GEOMETRY
 rm -f "$work/grid.csv" "$work/trunks.csv"
 CHECK_DB=$database EM_WORK=$work timeout 900 openroad -no_splash -no_init -exit -threads 2 scripts/power_geometry.tcl \
-  > "$work/geometry.log" 2>&1 || { tail -5 "$work/geometry.log"; echo "check_power: geometry failed"; exit 1; }
+  > "$work/geometry.log" 2>&1 || { tail -5 "$work/geometry.log"; echo "check_power: geometry failed"; exit 2; }
 
 # DROP AND CURRENT
+# The sign-off run's figures lie beside its IR folder.
+figures=${POWER_FIGURES:-}
+if [ -z "$figures" ] && [ -f "$(dirname "$ir")/report.json" ]; then
+  figures=$(dirname "$ir")/report.json
+fi
 timeout 900 python3 scripts/check_power.py --ir "$ir" --geometry "$work" --lef "$platform/lef/sg13g2_tech.lef" \
-  --rc "$platform/setRC.tcl" --source "${POWER_SOURCE:-$ir on $database}" ${excerpt:+--excerpt "$excerpt"}
+  --rc "$platform/setRC.tcl" --source "${POWER_SOURCE:-$ir on $database}" ${excerpt:+--excerpt "$excerpt"} \
+  ${figures:+--figures "$figures"} ${POWER_TITLE:+--title "$POWER_TITLE"}
 [ -n "${POWER_WORK:-}" ] || rm -rf "$work"

@@ -18,7 +18,7 @@ mkdir -p "$work/geometry"
 CHECK_DB=$database EM_WORK=$work/geometry openroad -no_splash -no_init -exit -threads 2 scripts/power_geometry.tcl \
   > "$work/geometry.log" 2>&1
 python3 - "$ir" "$work" <<'PYTHON'
-import csv, pathlib, sys
+import csv, pathlib, re, sys
 source, work = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 good = work / "good"
 good.mkdir()
@@ -32,6 +32,9 @@ for net in ("VDD", "VSS"):
     for row in rows[1:]:
         row[6] = f"{float(row[6]) / 100:.4e}"
     csv.writer(open(good / f"{net}.current.csv", "w", newline="")).writerows(rows)
+    log = (source / f"{net}.log").read_text()
+    log = re.sub(r"(Total power\s*:\s*)(\S+)", lambda match: f"{match.group(1)}{float(match.group(2)) / 100:.6e}", log)
+    (good / f"{net}.log").write_text(log)
 trunks = list(csv.reader(open(work / "geometry/trunks.csv")))
 routed = [trunks[0]]
 for row in trunks[1:]:
@@ -92,6 +95,12 @@ damage stray_segment VSS.current.csv 'rows[3][1:3] = ["-50.0", "-50.0"]; rows[3]
 expect_failure stray_segment "$work/stray_segment"
 damage short_file VDD.voltage.csv 'del rows[1:]'
 expect_failure short_file "$work/short_file"
+cp -r "$work/good" "$work/power_mismatch"
+sed -i -E 's/(Total power *: *)[0-9.e+-]+/\19.99e-01/' "$work/power_mismatch/VDD.log"
+expect_failure power_mismatch "$work/power_mismatch"
+cp -r "$work/good" "$work/missing_log"
+rm "$work/missing_log/VSS.log"
+expect_failure missing_log "$work/missing_log"
 cp -r "$work/good" "$work/missing_file"
 rm "$work/missing_file/VSS.current.csv"
 expect_failure missing_file "$work/missing_file"

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # GRID
-# One row a wire, one row a cut layer of each via with its number of cuts, and one row an instance. Coordinates
-# are in um.
+# One row a wire, one row a cut layer of each via with its number of cuts, one row a supply tap and one row an
+# instance. Coordinates are in um.
 set grid [open $out/grid.csv w]
 puts $grid "net,kind,layer,x0,y0,x1,y1,width,cuts"
 foreach name {VDD VSS} {
@@ -47,6 +47,14 @@ foreach name {VDD VSS} {
         set width [expr {min([$box getDX], [$box getDY]) / $dbu}]
         puts $grid "$name,wire,[[$box getTechLayer] getName],$corners,[format %.3f $width],0"
       }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  foreach pin [[$block findBTerm $name] getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $grid [format "%s,tap,%s,%.3f,%.3f,%.3f,%.3f,0,0" $name [[$box getTechLayer] getName] [expr {[$box xMin] / $dbu}] \
+        [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
   }
 }
