@@ -18,7 +18,7 @@ COMMON = flow/common.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,C
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco finish views gds layout pin-order pin-order-fault
+  eco finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault
 
 all: place
 
@@ -100,19 +100,20 @@ eco: detail_route
 	  --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_3_eco.odb -- \
 	  $(OPENROAD) flow/eco.tcl
 
-FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .lef .def $(foreach corner,$(CORNERS),_$(corner).spef))
+FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .def $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
 finish: eco
-	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE' --input $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl \
+	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl \
 	  $(CLOCKED) --output $(FINAL) -- $(OPENROAD) flow/finish.tcl
 
-# One session for each corner's timing view and each mode's constraints.
-VIEWS = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/6_final_$(corner).lib) $(FLOW_BUILD)/6_final_func.sdc \
-  $(FLOW_BUILD)/6_final_shift.sdc
+# One session for the abstract, one for each corner's timing view and one for each mode's constraints.
+VIEWS = $(FLOW_BUILD)/6_final.lef $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/6_final_$(corner).lib) \
+  $(FLOW_BUILD)/6_final_func.sdc $(FLOW_BUILD)/6_final_shift.sdc
 
 views: finish
-	@$(STAGE) 6_2_views --input $(FINAL) flow/views.tcl $(COMMON) --output $(VIEWS) -- bash -c ' \
-	  for corner in $(CORNERS); do env CORNERS=$$corner VIEW=lib $(OPENROAD) flow/views.tcl || exit 1; done && \
+	@$(STAGE) 6_2_views --section flow/config.mk:VIEWS --input $(FINAL) flow/views.tcl flow/abstract.tcl $(COMMON) \
+	  --output $(VIEWS) -- bash -c '$(OPENROAD) flow/abstract.tcl && \
+	  for corner in $(VIEW_CORNERS); do env CORNERS=$$corner VIEW=lib $(OPENROAD) flow/views.tcl || exit 1; done && \
 	  env CORNERS=slow VIEW=sdc $(OPENROAD) flow/views.tcl && \
 	  env CORNERS=slow VIEW=sdc MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/views.tcl'
 
@@ -137,6 +138,28 @@ gds: finish
 	    -rd lefs=$(PNG_LEFS) -rd out=$$build/6_final.png'
 
 layout: gds views
+
+# HAND-OFF
+# The views of the final database under the names the chip takes them by. The netlist is the scan-inserted one.
+HANDOFF = build/handoff
+
+handoff: layout
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(FLOW_BUILD)/6_final.lef $(HANDOFF)/$(DESIGN_NAME).lef
+	cp $(FLOW_BUILD)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	for corner in $(VIEW_CORNERS); do \
+	  cp $(FLOW_BUILD)/6_final_$$corner.lib $(HANDOFF)/$(DESIGN_NAME)_$$corner.lib && \
+	  cp $(FLOW_BUILD)/6_final_$$corner.spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef || exit 1; \
+	done
+	for mode in func shift; do cp $(FLOW_BUILD)/6_final_$$mode.sdc $(HANDOFF)/$(DESIGN_NAME)_$$mode.sdc || exit 1; done
+
+# Each view read back by the tool that takes it, against the database that it came from.
+check-views:
+	bash scripts/check_views.sh $(HANDOFF) $(ROUTED_DB)
+
+check-views-fault:
+	bash scripts/check_views_fault.sh $(HANDOFF) $(ROUTED_DB)
 
 # PIN ORDER
 # Written from the final database and held to the interface's port table and each interface's edge.
@@ -192,7 +215,7 @@ ci:
 # the final database. Every step runs even after one fails, so that a run lists every miss.
 SIGNOFF_OUT = build/signoff-full
 SIGNOFF_STEPS = check-sources signoff-run check-assertions check-xprop check-scan check-clock-tree check-reset-paths \
-  check-utilisation check-power-final
+  check-utilisation check-power-final handoff check-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 signoff-run: layout

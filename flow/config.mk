@@ -24,6 +24,11 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
+# VIEWS
+# The hand-off adds a typical timing view to the two corners that the flow signs off.
+export VIEW_CORNERS = $(CORNERS) typ
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # SYNTHESIS
 # Map against the slow corner, where the 7.5 ns period is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)

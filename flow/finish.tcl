@@ -15,9 +15,6 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $physical $build/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $physical $build/6_final_pg.v
 
-# ABSTRACT
-write_abstract_lef -bloat_occupied_layers $build/6_final.lef
-
 # DEF
 # The notch's obstructions are for the router alone, so the DEF for the stream-out goes without them.
 foreach obstruction [$block getObstructions] {
@@ -26,10 +23,11 @@ foreach obstruction [$block getObstructions] {
 write_def $build/6_final.def
 
 # PARASITICS
-# The kit has one set of extraction rules, so each corner's SPEF carries the same nominal RC.
+# The kit has one set of extraction rules, so each corner's SPEF, the typical view's included, carries the same
+# nominal RC.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $::env(CORNERS) {
+foreach corner $::env(VIEW_CORNERS) {
   write_spef $build/6_final_$corner.spef
 }
 foreach corner $::env(CORNERS) {
