@@ -5,6 +5,10 @@ set_clock_groups -asynchronous -group clk -group ring_clk
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The timing views carry the block's tree in their arcs and give it as clock tree paths. With ideal clocks OpenSTA
+# takes the tree back out of every arc, so the wrapper's clocks are propagated.
+set_propagated_clock [all_clocks]
+
 # MODE
 set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
 
