@@ -12,7 +12,9 @@ one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
-and the plan reviews in [doc/design_review.rst](doc/design_review.rst).
+the plan reviews in [doc/design_review.rst](doc/design_review.rst), and the
+notes for chip integration in [doc/integration.rst](doc/integration.rst),
+with the pin order and the grid's current tables beside them.
 
 ## State
 
@@ -130,7 +132,9 @@ it does not measure, and each was seen to fail on a damaged input.
 | Reset paths | `make check-reset-paths` | clear-arc paths from the core reset to the SRAM and clock gate enables |
 | IR sources | `make check-sources` | the sign-off configuration's supply sources against the grid's taps |
 | Utilisation | `make check-utilisation` | cells and SRAMs over the L core (52%), and the outline that 52% needs |
-| IR and EM | `make check-power` | drop per rail and current per layer and via layer at 1.25 times peak, clock trunks included |
+| IR and EM | `make check-power` | drop per rail and current per layer and via layer at 1.25 times peak, clock trunks included, and the current of each supply tap |
+| Hand-off views | `make check-views` | each view read back by the tool that takes it: the abstract against the database, the Liberty as a black box at three corners, the SPEF on the final database, the SDC with the netlist, the GDS's top cell and notch |
+| Pin order | `make pin-order` | writes doc/pin_order.csv from the final database, and fails on a port missing from the interface's table or on the wrong edge |
 
 ## Layout of the repository
 
@@ -158,6 +162,8 @@ Only a SIGNOFF PASS signs the block off.
     make synth          # synthesis
     make place          # floorplan, pins, scan replacement, grid, placement and repair
     make layout         # clock tree, shift hold, routing, ECO, final database, views and GDS
+    make handoff        # GDS, abstract, Liberty at three corners, netlist, SPEF and SDC in build/handoff
+    make em-ir-report   # the electromigration and static drop tables from the whole sign-off run
     make signoff        # layout, the whole sign-off run and the own checks, listing every miss
     make ci             # what CI runs (see .ci/run)
     make synth-size     # cell counts at one, two and three solve stages
