@@ -19,9 +19,10 @@ The host-interface block fills the notch, the north-east quarter from
 - The abstract gives the L as an OVERLAP polygon and obstructs Metal1 to
   TopMetal1 over the L only, with a hole at every pin. The notch is free on
   every layer, and so is TopMetal2 over the whole block.
-- A tool that ignores OVERLAP sees the full box. OpenROAD places and checks
-  an instance by its box, so the host-interface block must be placed in the
-  notch as a fixed instance and its overlap with ``mvem`` accepted by hand.
+- A tool that ignores OVERLAP sees the full box, and the host-interface
+  block in the notch then overlaps ``mvem``. Such a tool needs both placed
+  as fixed instances and that overlap accepted by hand. We have not yet
+  placed the abstract in a chip.
 - The GDS draws the placement boundary (189/4) as the full box. The
   standard cells at the notch's west edge carry NWell and pSD 0.24 um into
   the notch, from x 1188.48 to 1188.72 um. The host-interface block must keep
