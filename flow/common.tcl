@@ -38,7 +38,11 @@ proc extract_corners {name} {
   set file [open $::build/${name}_nominal.spef]
   set nominal [read $file]
   close $file
-  foreach corner $::env(CORNERS) {
+  set corners $::env(CORNERS)
+  if {[info exists ::env(VIEW_CORNERS)]} {
+    set corners $::env(VIEW_CORNERS)
+  }
+  foreach corner $corners {
     set scale [dict get $::env(WIRE_CAP_SCALE) $corner]
     if {![regsub {\*C_UNIT 1 PF\n} $nominal "*C_UNIT $scale PF\n" scaled]} {
       error "${name}_nominal.spef has no *C_UNIT 1 PF line"
@@ -46,7 +50,9 @@ proc extract_corners {name} {
     set file [open $::build/${name}_$corner.spef w]
     puts -nonewline $file $scaled
     close $file
-    read_spef -corner $corner $::build/${name}_$corner.spef
+    if {$corner in $::env(CORNERS)} {
+      read_spef -corner $corner $::build/${name}_$corner.spef
+    }
   }
 }
 

@@ -25,7 +25,12 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 # The kit's extraction rules and the platform's wire RC are nominal. Sign-off times the slow corner with their
 # wire capacitance times 1.12 and the fast corner with 0.88, and the flow's estimates and SPEF are scaled alike.
-export WIRE_CAP_SCALE = slow 1.12 fast 0.88
+export WIRE_CAP_SCALE = slow 1.12 fast 0.88 typ 1.0
+
+# VIEWS
+# The hand-off adds a typical timing view to the two corners that the flow signs off.
+export VIEW_CORNERS = $(CORNERS) typ
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # SYNTHESIS
 # Map against the slow corner, where the 7.5 ns period is signed off.

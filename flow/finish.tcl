@@ -15,9 +15,6 @@ set physical [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $physical $build/6_final.v
 write_verilog -include_pwr_gnd -remove_cells $physical $build/6_final_pg.v
 
-# ABSTRACT
-write_abstract_lef -bloat_occupied_layers $build/6_final.lef
-
 # DEF
 # The notch's obstructions are for the router alone, so the DEF for the stream-out goes without them.
 foreach obstruction [$block getObstructions] {
