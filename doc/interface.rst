@@ -53,8 +53,11 @@ Bits     Name   Meaning
 63:48    thr    throttle flow coefficient, Q0.16
 47:32    keng   engine pumping coefficient, Q1.15
 31:16    wg     wastegate opening, Q0.16
-15:0     fuel   fuel flow added to the exhaust
+15:0     fuel   fuel flow added to the exhaust, unsigned flow
 =======  =====  =============================================
+
+Flows and the shaft speed are unsigned, in the scales of the specification's
+Number formats.
 
 One word is taken for each new instance, in instance order, 64 a step. Words
 for the next step may be sent before its tick and wait in a four-word FIFO.
@@ -64,25 +67,38 @@ Map-load word
 
 ``map_data`` is {table[47:40], address[39:32], data[31:0]}.
 
-==========  ========================================================
-Table       Written
-==========  ========================================================
-0x00-0x03   compressor corner banks C0 to C3
-0x04-0x07   turbine corner banks T0 to T3
-0x08        surge and choke table SC
-0x09        pressure-ratio exponent table P
-0x10-0x12   flow-function table of solve stage 1 to 3 (F1 to FN)
-0x20        state, bank read by the next step, bits 31:0 of the word
-0x21        state, bank read by the next step, bits 63:32 of the word
-others      nothing; the word is taken and dropped
-==========  ========================================================
+==========  ========  ==================  ===========================  ==============================
+Table       Macros    Address             data[31:16]                  data[15:0]
+==========  ========  ==================  ===========================  ==============================
+0x00-0x03   C0 to C3  grid point          compressor flow wm           1/efficiency iec, Q2.14
+0x04-0x07   T0 to T3  grid point          turbine flow wtm             efficiency et, Q0.16
+0x08        SC        nc >> 8             surge flow ws                choke flow wch
+0x09        P         (pr - 4096) >> 6    compressor term pic, Q0.16   turbine term pit, Q0.16
+0x10-0x12   F1 to FN  r >> 8              psi, Q0.16                   slope, two's complement, in psi
+                                                                       LSBs per address step
+0x20        S0 or S1  state word          bits 31:16 of the word       bits 15:0 of the word
+0x21        S0 or S1  state word          bits 63:48 of the word       bits 47:32 of the word
+==========  ========  ==================  ===========================  ==============================
 
-A table code for a stage that the design does not have (0x12 with two
-stages) is dropped like any other unused code. A state word is 64 bits and
-takes two writes, each with a bit mask on its half. ``map_ready`` is 0 while a
-step runs, during BIST and during a core reset. It is also 0 for the few cycles
-in which a confirmed ring update waits for the hold rank, so that no map write
-is in flight when the configuration changes or BIST starts.
+Any other table code is taken and dropped, and so is the code of a solve
+stage that the design does not have (0x12 with two stages). Codes 0x10 to
+0x12 are the tables of solve stages 1 to 3.
+
+Grid point (i, j) of a map, with i on corrected speed and j on pressure ratio
+(0 to 31 each), is written to corner bank 2 (i mod 2) + (j mod 2), counted
+from C0 or T0, at address 16 (i div 2) + (j div 2). The other addresses use
+the quantities of the specification's Front end and Throttle solve. The surge
+and choke table is read at the corrected speed nc, and the exponent table at
+the compressor's pressure ratio for pic and the turbine's for pit (pr in
+Q4.12, the address held to 0 to 255). A flow-function table is read at r, the
+stage's p / p_boost in Q0.16.
+
+The state rows write the bank that the next step reads, S0 after a core
+reset. A state word is 64 bits and takes two writes, each with a bit mask on
+its half. ``map_ready`` is 0 while a step runs, during BIST and during a core
+reset. It is also 0 for the few cycles in which a confirmed ring update waits
+for the hold rank, so that no map write is in flight when the configuration
+changes or BIST starts.
 
 Result word
 -----------
@@ -94,7 +110,7 @@ Bits     Name     Meaning
 57:54    passes   passes taken, 1 to 15
 53       capped   the solve reached the pass cap without converging
 52:48    -        0
-47:32    n        new shaft speed
+47:32    n        new shaft speed, unsigned
 31:16    pb       new boost pressure, Q4.12
 15:0     pi       new intake manifold pressure, Q4.12
 =======  =======  ====================================================
@@ -126,9 +142,9 @@ Bits      Field       Default   Meaning
 47:32     c_speed     0x8000    speed correction factor, Q1.15
 63:48     c_flow      0x8000    flow correction factor, Q1.15
 79:64     inv_pamb    0x4000    1/ambient pressure, Q2.14
-95:80     k_shaft     0x0100    shaft integrator gain
-111:96    k_boost     0x0200    boost volume integrator gain
-127:112   k_exhaust   0x0200    exhaust volume integrator gain
+95:80     k_shaft     0x0100    shaft integrator gain, Q0.16
+111:96    k_boost     0x0200    boost volume integrator gain, Q0.16
+127:112   k_exhaust   0x0200    exhaust volume integrator gain, Q0.16
 131:128   pass_cap    4         most passes an instance may take (0 reads as 1)
 132       bist_run    0         run BIST once when the hold rank is loaded
 135:133   -           0         unused
@@ -146,7 +162,8 @@ Bits      Field           Meaning
 55:40     capped          instances completed at the cap since the core reset
 56        bist_done       a BIST run has finished since the core reset
 57        bist_fail       some SRAM failed the last BIST run
-73:58     bist_map        fail bit of each SRAM: S0, S1, C0-C3, T0-T3, SC, P, F1-FN
+73:58     bist_map        fail bit of each SRAM from bit 58 up: S0, S1, C0-C3,
+                          T0-T3, SC, P, F1-FN, then 0
 135:74    -               0
 ========  ==============  ======================================================
 
@@ -208,6 +225,14 @@ update confirmed while a step runs                 held in the staging register;
                                                    when the step ends
 staging loaded into the hold rank in the cycle     the tick is held one cycle and the step runs on the new
 of a tick                                          configuration
+the same with ``bist_run`` set in the staging      BIST starts in the next cycle, and the held tick meets it
+value                                              and is dropped and counted as an overrun, so no step runs
+capture raised while a step runs                   the snapshot holds every counter as it stood just before
+                                                   the clk edge that loads it, the third or fourth after the
+                                                   ring_clk edge of the request as the synchroniser samples
+                                                   it. ``steps`` counts only ended steps, while ``capped``
+                                                   and ``overruns`` include the running step's capped
+                                                   completions and dropped ticks up to that edge
 second update before the first is loaded           the later staging value replaces the earlier one
 tick while a step runs or BIST runs                dropped and counted as an overrun
 tick with a map write accepted in its cycle or     the tick is taken; the write completes before the
