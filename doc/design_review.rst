@@ -198,3 +198,77 @@ below. Each was run on the design as it then stood before any change.
        accepted in the tick's cycle and the one before complete before the
        first read, and the first issue waits for them
      - ``overrun`` (ticks within a map stream and during a ring reset)
+
+Review of the pipeline and reset copies
+---------------------------------------
+
+The registered interpolator sums, the integrators' multiplier pairs and the
+per-unit core reset copies were read against the specification and the
+interface document, with slots traced at one, two and three solve stages.
+The bench was run as committed, and again from a copy whose core-reset
+checks were moved one edge later and whose model results were made for
+one and three stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 20
+     - The bench still expects the core reset to release at the third
+       sampled edge. With the copies, ``rst_n`` is sampled high at release
+       edge 1, the synchroniser's output rises after edge 2, the copies
+       after edge 3, and ``act_ready`` rises at edge 4. The bench requires
+       it in the cycle after edge 3, so every run stops at its first reset
+       (``act_ready low after the third release edge``, 217.5 ns), and the
+       pipelined interpolator and integrators have no passing run.
+       ``core_reset`` also expects the first words at release edge 4,
+       where the interface now gives edge 5
+     - high
+     - Move the bench's core-reset expectations one edge later: outputs
+       low from assertion edge 3 to release edge 3, both streams ready
+       after release edge 4, first words at release edge 5. No RTL change.
+       With only the ready window moved in a copy of the bench, 11 of 12
+       runs pass, and ``core_reset`` fails only on its two first-word
+       checks, where the RTL follows the interface
+     - every run (all twelve fail as committed)
+   * - 21
+     - At one solve stage the back half waits from E = 13 to B = 21, so p
+       and psi are carried eight cycles and L goes from 24 to 32. The held
+       iterate and psi are loaded at E and read at B - 1, and every shared
+       multiplier keeps its two uses in cycles of opposite parity, because
+       B is odd at every stage count
+     - none
+     - None needed. Built at one and three stages with model results for
+       those counts, every result matched the model, with the first result
+       35 and 43 cycles after the tick (L + 3). Only the surge figure
+       failed, because D = 12 and D = 20 do not divide 64, as before this
+       change
+     - not covered (the bench builds two stages only)
+   * - 22
+     - A minimum core reset against the status capture with the copies.
+       The acknowledge drops after assertion edge 3, the snapshot reloads
+       at release edge 6 and the acknowledge rises at release edge 7, so
+       it is down for n + 4 = 7 cycles (52.5 ns), and a load that meets
+       the reload must be marked invalid
+     - none
+     - None needed. The copies move the drop, the reload and the rise by
+       the same edge. The sweep passed at one, two and three stages
+     - ``capture_reload`` and ``both_resets``, once the bench's reset
+       timing is moved (row 20)
+   * - 23
+     - The back half could delay the recirculation record or the credit
+       return, so that the surge step idles or a stalled result stream
+       overflows the FIFO at the new L
+     - none
+     - None needed. The record still leaves at E + 10, so D stays 8 + 4N,
+       and the surge step at two stages fills 256 slots in 512 cycles.
+       C = ceil((L + 2) / 2) + 1 gives 18, 18 and 22 credits and FIFO
+       words at one to three stages, and the stalled-stream runs passed at
+       each
+     - ``workload`` and ``backpressure``, once the bench's reset timing is
+       moved (row 20)
