@@ -474,6 +474,11 @@ are the block's only supply pins, on TopMetal1. A feeder ring runs along the
 west and south edges, and the straps are sized outward from the taps, since
 electromigration near a tap binds before drop does.
 
+The rails join the narrow TopMetal1 straps only, and never the feeders or
+the tap pairs, so that they carry no current across into a wide strap.
+Metal5, with a strap of each net every four rows, carries the current
+across to the wide straps.
+
 Budgets
 -------
 

@@ -73,10 +73,14 @@ export TAP_LENGTH = 20.0
 export STRAP_TOP_WIDTH = 4.0
 export STRAP_TOP_PITCH = 75.6
 export STRAP_TOP_OFFSET = 60.0
-export STRAP_M5_WIDTH = 2.0
-export STRAP_M5_PITCH = 37.8
-export STRAP_M5_OFFSET = 40.0
-export STRAP_SRAM_WIDTH = 2.0
+# Each Metal5 strap lies midway between a rail of each net, 0.48 um clear of the other net's stack pads, and the
+# pairs repeat every four rows because the rails carry almost as much current across as Metal5 did at 37.8 um.
+export STRAP_M5_WIDTH = 2.2
+export STRAP_M5_PITCH = 15.12
+export STRAP_M5_OFFSET = 39.69
+# The SRAM at the top of the west edge lies under the feeders and draws its current through the straps that cross
+# the tap there.
+export STRAP_SRAM_WIDTH = 4.0
 export STRAP_SRAM_PITCH = 15.0
 export STRAP_SRAM_SPACING = 3.0
 export STRAP_SRAM_OFFSET = 3.0

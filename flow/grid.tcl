@@ -10,6 +10,10 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
 
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
@@ -57,6 +61,68 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# NO RAIL STACKS UNDER THE WIDE STRAPS
+# Remove the Metal1 to TopMetal1 stacks under the feeders and tap pairs. The rails beside a wide strap otherwise
+# carry current across from the narrow straps into it, and each stack's 14 um bars on Metal2 to Metal4 wall off
+# the routing over its rail. The rails there are fed from the narrow straps on either side.
+set wide {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDX] >= [microns $feeder]} {
+        lappend wide [list $net [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set removed 0
+foreach strap $wide {
+  lassign $strap net left right
+  set pads {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < $left || [$box xMax] > $right} continue
+      set over_macro 0
+      foreach macro $macros {
+        if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+          set over_macro 1
+        }
+      }
+      if {$over_macro} continue
+      if {[$box isVia]} {
+        set bottom [[expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] getBottomLayer]
+        if {[$bottom getName] in {Metal1 Metal2 Metal3 Metal4}} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal5" && [$box getDY] < [microns $::env(STRAP_M5_WIDTH)]} {
+        lappend pads [list [$box yMin] [$box yMax]]
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMin] < $left || [$box xMax] > $right} continue
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach pad $pads {
+        if {[lindex $pad 0] <= $middle && $middle <= [lindex $pad 1]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "removed $removed rail stack vias under [llength $wide] wide straps"
+
 # TAPS
 # The chip's TopMetal2 rails drop onto five pads of TopMetal1 a rail: three on the west feeder and one on each
 # south tap pair. These are the block's only supply pins.
@@ -70,9 +136,6 @@ proc strap_at {net layer x y} {
     }
   }
   error "no $layer strap of $net at ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
-}
-proc microns {value} {
-  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 set tap_length [microns $::env(TAP_LENGTH)]
 set sources [open $build/taps.txt w]

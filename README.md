@@ -32,7 +32,11 @@ Metal2 tracks (M2.b 16). These items are open in signoff/pending with
 their figures, and runs/signoff.csv holds the run's figures. The own IR
 and EM script passes drop (1.46% and 1.51% at 1.25 x peak) and fails
 Metal1 rail current, because the sign-off run's power is 166 mW against
-the plan's first estimate of 85 mW.
+the plan's first estimate of 85 mW. The rails carried current across from
+the narrow straps into the feeders and tap pairs. The grid now joins the
+rails to the narrow straps only and has denser Metal5, and laid over run
+fourth-pass's routing it passes the script (runs/grid_em.rst). It has not
+been placed and routed yet.
 
 Run fifth-pass (runs/fifth_pass.rst) took the frozen RTL through the
 current flow, which repairs timing at global route and puts the pins on
@@ -76,8 +80,8 @@ sign-off run.
 | Detailed route violations | 0 | 46 router markers after the ECO's second route and antenna loop; the sign-off routing check finds 8, all at the result pins (run fifth-pass, pins on tracks: 0 markers, routing check clean) | router and sign-off, runs fourth-pass and fifth-pass |
 | DRC on GDS | 0 | M2.b 16, all at the result pins (third-pass-final also had 74,697 minimum-area markers from ordered wires, now gone) | sign-off, run fourth-pass |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off, run fourth-pass |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.46%, VSS 1.51% (166.6 mW at peak) | own script on the sign-off run's files, run fourth-pass |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.55 times (386 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10 | own script, run fourth-pass |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.46%, VSS 1.51% (166.6 mW at peak); this commit's grid over the same routing 1.19% and 1.23% | own script on the sign-off run's files, run fourth-pass |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.55 times (386 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10. This commit's grid laid over the same routing: Metal1 0.84, Metal5 0.96, none over ([runs/grid_em.rst](runs/grid_em.rst)) | own script, run fourth-pass |
 | Utilisation over the L | 52% | 50.22% (52% needs 2336.60 x 2340.97 um) | own script, run fourth-pass |
 
 Surviving mutants (draw of the current RTL). The unreset first stage of the
