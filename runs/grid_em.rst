@@ -42,8 +42,8 @@ to its tap along its whole height, so the narrow straps beside it send
 current across to it, and per unit height the rails (five of each net in
 37.8 um, 0.44 um each) conduct about as much as the one 2 um Metal5 strap.
 The current per rail depends on the voltage slope across the straps, not
-on the span, which is why denser TopMetal1 straps (the study in the fifth-pass record)
-would not have cured it.
+on the span, which is why the denser TopMetal1 straps studied in the
+fifth-pass record would not have cured it.
 
 Note that PSM's current file leaves out the terminal connections, which
 join a cell's pin shapes at 1 mOhm, so the current along a rail shows up
