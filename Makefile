@@ -224,7 +224,7 @@ POWER_OUT = build/signoff-power
 
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-clock-tree check-clock-tree-fault \
   check-power check-power-fault check-utilisation check-utilisation-fault check-assertions check-assertions-fault \
-  check-reset-paths
+  check-reset-paths check-clock-slew check-clock-slew-fault
 
 check-scan:
 	bash scripts/check_scan.sh $(SCAN_DB)
@@ -246,6 +246,19 @@ check-clock-tree:
 # The database before the tree stands for one without it.
 check-clock-tree-fault:
 	bash scripts/check_clock_tree_fault.sh $(FLOW_BUILD)/3_3_repair.odb $(wildcard $(TREE_DB))
+
+# Clock pin slew at each corner on the tree's placement estimate; only the typical corner has a limit.
+check-clock-slew:
+	@failed=0; for corner in slow typical fast; do \
+	  CHECK_DB=$(TREE_DB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/check_clock_slew.tcl | grep -v '^\['; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# The database before the tree drives every sink of a clock from one net, which must fail.
+check-clock-slew-fault:
+	@CHECK_DB=$(FLOW_BUILD)/3_3_repair.odb $(OPENROAD) scripts/check_clock_slew.tcl | grep -v '^\['; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "check_clock_slew missed a block without a tree"; exit 1; fi; \
+	echo "check_clock_slew caught a block without a tree"
 
 # signoff's own verdict on drop is left to the sign-off run; here its files are judged per layer.
 check-power:

@@ -135,6 +135,81 @@ foreach pair $macro_clock_pins {
 }
 close $hung
 
+# FAR SINKS
+# The tree builder leaves some registers on branch nets hundreds of microns from their driver, and the SRAMs hang
+# on leaves up to 300 um away, which gave 300 ps of clock slew at the typical corner. Every sink farther than
+# CTS_SINK_REACH from its driver gets a buffer beside it, shared with the sinks of that net within one cluster
+# diameter. The buffer stays on the sinks' own net: fed from the net above, its long wire slowed every branch there.
+proc tree_nets {roots} {
+  set nets {}
+  set pending $roots
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [clock_cell [$iterm getInst]] && [output_net [$iterm getInst]] ne "NULL"} {
+        lappend pending [output_net [$iterm getInst]]
+      }
+    }
+  }
+  return $nets
+}
+
+set reach [expr {round($::env(CTS_SINK_REACH) * $dbu)}]
+set diameter [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+set sink_buffer [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
+set far_buffers 0
+set far_sinks 0
+foreach net [tree_nets $clock_nets] {
+  if {[$net getBTermCount]} continue
+  lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [clock_cell [$iterm getInst]]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    set far [lassign $far first]
+    lassign $first iterm first_x first_y
+    set group [list $iterm]
+    set sum_x $first_x
+    set sum_y $first_y
+    set rest {}
+    foreach entry $far {
+      lassign $entry other x y
+      if {[llength $group] < $::env(CTS_CLUSTER_SIZE) && abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
+        lappend group $other
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set name clkbuf_far_$far_buffers
+    set buffer [odb::dbInst_create $block $sink_buffer $name]
+    set output [odb::dbNet_create $block clknet_far_$far_buffers]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach member $group {
+      $member disconnect
+      $member connect $output
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+    incr far_sinks $count
+  }
+}
+global_connect
+puts "far sinks: $far_sinks behind $far_buffers buffers"
+
 # TREE
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement

@@ -122,6 +122,7 @@ it does not measure, and each was seen to fail on a damaged input.
 | Four-state run | `make check-xprop` | Icarus from X, no control output unknown after reset |
 | Scan flush | `make check-scan` | patterns through all eight chains of the scan-inserted netlist |
 | Clock tree | `make check-clock-tree` | insertion delay (3.0 ns) and skew over every sink, SRAM clock pins included |
+| Clock slew | `make check-clock-slew` | clock pin slew at the slow, typical and fast corners on the tree's placement estimate, at most 150 ps at the typical corner |
 | Reset paths | `make check-reset-paths` | clear-arc paths from the core reset to the SRAM and clock gate enables |
 | IR sources | `make check-sources` | the sign-off configuration's supply sources against the grid's taps |
 | Utilisation | `make check-utilisation` | cells and SRAMs over the L core (52%), and the outline that 52% needs |
