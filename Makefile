@@ -18,7 +18,7 @@ COMMON = flow/common.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,C
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco finish views gds layout
+  eco finish views gds layout unit-picture
 
 all: place
 
@@ -59,7 +59,7 @@ grid: scan
 	  --output $(FLOW_BUILD)/2_4_grid.odb -- $(OPENROAD) flow/grid.tcl
 
 global_place: grid
-	@$(STAGE) 3_1_global_place --section flow/config.mk:PLACEMENT --input $(FLOW_BUILD)/2_4_grid.odb flow/global_place.tcl flow/stitch.tcl $(COMMON) \
+	@$(STAGE) 3_1_global_place --section flow/config.mk:PLACEMENT --input $(FLOW_BUILD)/2_4_grid.odb flow/global_place.tcl flow/stitch.tcl flow/units.tcl $(COMMON) \
 	  --output $(FLOW_BUILD)/3_1_global_place.odb -- $(OPENROAD) flow/global_place.tcl
 
 detail_place: global_place
@@ -137,6 +137,14 @@ gds: finish
 	    -rd lefs=$(PNG_LEFS) -rd out=$$build/6_final.png'
 
 layout: gds views
+
+# Cells coloured by unit with the macros outlined, from any placed database: make unit-picture UNIT_DB=... UNIT_PNG=...
+UNIT_DB ?= $(FLOW_BUILD)/3_3_repair.odb
+UNIT_PNG ?= $(UNIT_DB:.odb=_units.png)
+
+unit-picture:
+	UNIT_DB=$(UNIT_DB) UNIT_CELLS=$(UNIT_PNG:.png=.txt) $(OPENROAD) scripts/unit_cells.tcl
+	python3 scripts/unit_png.py $(UNIT_PNG:.png=.txt) $(UNIT_PNG)
 
 # CHECKS
 PLACED = $(FLOW_BUILD)/3_2_detail_place.odb

@@ -85,6 +85,9 @@ export STRAP_SRAM_OFFSET = 3.0
 export PLACE_DENSITY = 0.60
 export CELL_PAD = 1
 export OR_SEED = 42
+# Units that start global placement in their boxes beside their macros (interp mapidx solve north result). The seeded
+# start changed setup after repair by +0.8 ns and -0.9 ns from two grid databases, and the units left their boxes.
+export UNIT_REGIONS =
 
 # REPAIR
 export TIE_SEPARATION = 10
