@@ -14,3 +14,4 @@
 | [fourth-pass](fourth_pass.rst) | RTL 8fe54dd, flow 146ea20 | ECO repair and second route, final database, GDS, whole sign-off with --record (FAIL: slack, electrical, clocks, routing, DRC) | -2.315 (sign-off), -1.797 (flow report) | -183.6 | met slow, -0.004 fast, -0.148 shift | 0 | 46 router markers; routing check 8 and DRC M2.b 16, all at the result pins | 1,292,996 | 50.22% |
 | [fifth-grt](fifth_pass.rst) | flow of this commit's global route stage, on run fourth-pass's tree (scratch) | global route with timing repair | -1.452 at global route | -37.6 | +0.011 (fast +0.012) | 0 | not routed | not recorded | not measured |
 | [fifth-pass](fifth_pass.rst) | RTL 8fe54dd, flow 2e83765 with ECO_REPAIR = 0 (scratch) | final database, GDS; sign-off of routing, antenna, slack, electrical, clocks, LVS, power and IR only | -3.122 (sign-off), -2.626 (flow report) | -117.2 | -0.066 slow, -0.107 fast, -0.204 shift | 0 | 0 router markers; routing check clean; DRC not run | 1,317,808 | 50.83% |
+| [placement-by-unit](placement_by_unit.rst) | RTL 8fe54dd, flow of this commit (scratch, one thread a run) | timing repair on both grid databases with seeded units; clock tree on run fourth-pass's and a seeded placement | -0.684 and -2.043 seeded (flow: -1.481 and -1.122); -0.557 after the tree | -3.1 and -14.4 seeded; -3.1 after the tree | -0.284 and -0.388 seeded; +0.096 after the tree | not routed | not routed | 1,218,600 and 1,210,887 | not measured |
