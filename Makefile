@@ -18,7 +18,7 @@ COMMON = flow/common.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,C
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault
+  eco finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault unit-picture
 
 all: place
 
@@ -59,7 +59,7 @@ grid: scan
 	  --output $(FLOW_BUILD)/2_4_grid.odb -- $(OPENROAD) flow/grid.tcl
 
 global_place: grid
-	@$(STAGE) 3_1_global_place --section flow/config.mk:PLACEMENT --input $(FLOW_BUILD)/2_4_grid.odb flow/global_place.tcl flow/stitch.tcl $(COMMON) \
+	@$(STAGE) 3_1_global_place --section flow/config.mk:PLACEMENT --input $(FLOW_BUILD)/2_4_grid.odb flow/global_place.tcl flow/stitch.tcl flow/units.tcl $(COMMON) \
 	  --output $(FLOW_BUILD)/3_1_global_place.odb -- $(OPENROAD) flow/global_place.tcl
 
 detail_place: global_place
@@ -173,6 +173,14 @@ pin-order:
 pin-order-fault:
 	bash scripts/pin_order_fault.sh $(PIN_DB)
 
+# Cells coloured by unit with the macros outlined, from any placed database: make unit-picture UNIT_DB=... UNIT_PNG=...
+UNIT_DB ?= $(FLOW_BUILD)/3_3_repair.odb
+UNIT_PNG ?= $(UNIT_DB:.odb=_units.png)
+
+unit-picture:
+	UNIT_DB=$(UNIT_DB) UNIT_CELLS=$(UNIT_PNG:.png=.txt) $(OPENROAD) scripts/unit_cells.tcl
+	python3 scripts/unit_png.py $(UNIT_PNG:.png=.txt) $(UNIT_PNG)
+
 # CHECKS
 PLACED = $(FLOW_BUILD)/3_2_detail_place.odb
 
@@ -251,7 +259,7 @@ POWER_OUT = build/signoff-power
 
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-clock-tree check-clock-tree-fault \
   check-power check-power-fault em-ir-report check-utilisation check-utilisation-fault check-assertions check-assertions-fault \
-  check-reset-paths
+  check-reset-paths check-clock-slew check-clock-slew-fault
 
 check-scan:
 	bash scripts/check_scan.sh $(SCAN_DB)
@@ -273,6 +281,19 @@ check-clock-tree:
 # The database before the tree stands for one without it.
 check-clock-tree-fault:
 	bash scripts/check_clock_tree_fault.sh $(FLOW_BUILD)/3_3_repair.odb $(wildcard $(TREE_DB))
+
+# Clock pin slew at each corner on the tree's placement estimate; only the typical corner has a limit.
+check-clock-slew:
+	@failed=0; for corner in slow typical fast; do \
+	  CHECK_DB=$(TREE_DB) CLOCK_CORNER=$$corner $(OPENROAD) scripts/check_clock_slew.tcl | grep -v '^\['; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# The database before the tree drives every sink of a clock from one net, which must fail.
+check-clock-slew-fault:
+	@CHECK_DB=$(FLOW_BUILD)/3_3_repair.odb $(OPENROAD) scripts/check_clock_slew.tcl | grep -v '^\['; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "check_clock_slew missed a block without a tree"; exit 1; fi; \
+	echo "check_clock_slew caught a block without a tree"
 
 # signoff's own verdict on drop is left to the sign-off run; here its files are judged per layer.
 check-power:

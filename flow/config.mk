@@ -101,6 +101,9 @@ export STRAP_SRAM_OFFSET = 3.0
 export PLACE_DENSITY = 0.60
 export CELL_PAD = 1
 export OR_SEED = 42
+# Units that start global placement in their boxes beside their macros (interp mapidx solve north result). The seeded
+# start changed setup after repair by +0.8 ns and -0.9 ns from two grid databases, and the units left their boxes.
+export UNIT_REGIONS =
 
 # REPAIR
 export TIE_SEPARATION = 10
@@ -116,6 +119,8 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_SINK_REACH = 120
+export CTS_SINK_BUFFER = sg13g2_buf_8
 export CLOCK_TRUNK_WIDTH = Metal5:TopMetal1 *2
 export CLOCK_TRUNK_SPACING = Metal5:TopMetal1 *2
 export CLOCK_TREE_LAYERS = Metal5-TopMetal1
