@@ -29,10 +29,16 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+# Every carry chain, the final add of each Booth product among them, becomes a Kogge-Stone tree. This is
+# ORFS's default when the variable is unset, and it is named here so that it stays.
+export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# The area script maps with ABC's delay-driven mapper, and it placed with less negative slack than the speed
+# script or a run without Yosys's own ABC pass (runs synth-area, synth-speed and synth-noabc).
 export ABC_AREA = 1
 # Booth recoding halves the partial-product rows of every multiplier, which shortens the path
 # through a multiply and also gives fewer cells than the plain array.
 export SYNTH_ARGS = -booth
+# Yosys gives this target only to its own scripts, so it does not steer ORFS's mapping.
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export SYNTH_REPEATABLE_BUILD = 1
 

@@ -14,3 +14,6 @@
 | [fourth-pass](fourth_pass.rst) | RTL 8fe54dd, flow 146ea20 | ECO repair and second route, final database, GDS, whole sign-off with --record (FAIL: slack, electrical, clocks, routing, DRC) | -2.315 (sign-off), -1.797 (flow report) | -183.6 | met slow, -0.004 fast, -0.148 shift | 0 | 46 router markers; routing check 8 and DRC M2.b 16, all at the result pins | 1,292,996 | 50.22% |
 | [fifth-grt](fifth_pass.rst) | flow of this commit's global route stage, on run fourth-pass's tree (scratch) | global route with timing repair | -1.452 at global route | -37.6 | +0.011 (fast +0.012) | 0 | not routed | not recorded | not measured |
 | [fifth-pass](fifth_pass.rst) | RTL 8fe54dd, flow 2e83765 with ECO_REPAIR = 0 (scratch) | final database, GDS; sign-off of routing, antenna, slack, electrical, clocks, LVS, power and IR only | -3.122 (sign-off), -2.626 (flow report) | -117.2 | -0.066 slow, -0.107 fast, -0.204 shift | 0 | 0 router markers; routing check clean; DRC not run | 1,317,808 | 50.83% |
+| [synth-area](synthesis_delay.rst) | RTL 8fe54dd, flow a176580, fixed outline and port buffers (scratch, 2 threads) | timing repair | -0.604 | -1.5 | -0.227 (fast -0.087) | not routed | not routed | 1,223,713 | 50.26% placed |
+| [synth-speed](synthesis_delay.rst) | as synth-area with ABC_AREA = 0 (scratch) | timing repair | -1.393 | -106.3 | -0.167 (fast -0.066) | not routed | not routed | 1,434,530 | 55.55% placed |
+| [synth-noabc](synthesis_delay.rst) | as synth-area with SYNTH_ARGS = -booth -noabc (scratch) | timing repair | -1.068 | -4.7 | -0.258 (fast -0.126) | not routed | not routed | 1,268,917 | 51.40% placed |
