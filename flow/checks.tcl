@@ -90,6 +90,29 @@ proc port_buffer {term} {
   return $inst
 }
 
+# Don't-touch on every port buffer, from the repair stage on.
+proc mark_port_buffers {} {
+  foreach term [[ord::get_db_block] getBTerms] {
+    set buffer [port_buffer $term]
+    if {$buffer ne ""} {
+      $buffer setDoNotTouch 1
+    }
+  }
+}
+
+# Hold repair stopped with RSZ-3009 on an input port whose only load was its don't-touch buffer, so the marks are
+# lifted for it. A delay cell that it puts on a port's net becomes that port's buffer and takes the mark.
+proc repair_hold {args} {
+  foreach term [[ord::get_db_block] getBTerms] {
+    set buffer [port_buffer $term]
+    if {$buffer ne ""} {
+      $buffer setDoNotTouch 0
+    }
+  }
+  repair_timing -hold {*}$args
+  mark_port_buffers
+}
+
 # A port on a tie cell's net never switches.
 proc tied_port {term} {
   set net [$term getNet]

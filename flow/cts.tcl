@@ -224,7 +224,7 @@ report_clock_arrival 4_1_cts_tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS) \
   -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
 remove_rebuffer_chains
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -match_cell_footprint
 
 # LEGALISATION

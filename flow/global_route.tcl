@@ -75,7 +75,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -repair_tns $::env(REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt

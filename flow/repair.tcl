@@ -5,12 +5,7 @@ load_stage $build/3_2_detail_place.odb
 # The port buffers are marked don't-touch, so that no later repair removes or sizes them. The mark waits until
 # here because global_connect passes over a don't-touch cell, which would leave its supply pins open.
 require_port_buffers
-foreach term [[ord::get_db_block] getBTerms] {
-  set buffer [port_buffer $term]
-  if {$buffer ne ""} {
-    $buffer setDoNotTouch 1
-  }
-}
+mark_port_buffers
 
 # TIE CELLS
 # Flops without a reset have their reset pin tied high, so the one tie cell is split into one beside each load.

@@ -7,7 +7,7 @@ report_stage_timing 4_2_shift_before
 # SHIFT HOLD
 # This session reads the shift constraints, where each scan input is timed from the previous flop of its chain.
 # Those paths are disabled in func, so their hold buffers are added here.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -match_cell_footprint
 
 # LEGALISATION
