@@ -8,8 +8,10 @@ module mvem_tb;
   localparam int MAX_STEPS = 16;
   localparam int SLOTS = 4;                 // steps whose results may be in flight at once
   localparam int LOOP_SLOTS = 16;           // recirculation loop D at two solve stages
-  localparam int SETTLED_CREDITS = 17;      // fewest credits the credit rule allows at L = 32
+  localparam int SETTLED_CREDITS = 18;      // C at two solve stages
   localparam int COMPLETION_LATENCY = 32;   // L at two solve stages
+  localparam int RETURN_DELAY = 2;          // d, from completion to the credit's return
+  localparam int FIRST_RESULT = COMPLETION_LATENCY + 3;
   localparam int SURGE_ISSUE_CYCLES = 128;  // 64 new instances, two cycles each
   localparam int ACT_FIFO_WORDS = 4;
   localparam int ACT_LOG_WORDS = 1024;
@@ -422,7 +424,7 @@ module mvem_tb;
   longint last_tick_edge = -1;
   longint tick_check_edge = -1;
   // Both start high, since a netlist starts in a random state and only the pin's sampled edges reset it.
-  logic [3:0] core_pins = '1;               // rst_n at the last four clk edges, latest in bit 0
+  logic [4:0] core_pins = '1;               // rst_n at the last five clk edges, latest in bit 0
   logic [2:0] ring_pins = '1;               // ring_rst_n at the last three ring_clk edges
   longint core_release_edge = -1;           // first edge with rst_n sampled high again
   longint act_first_edge = -1;              // first transfers since the last core reset
@@ -571,7 +573,7 @@ module mvem_tb;
   function automatic void sample_edge();
     longint edge_index;
     edge_index = cycle_count + 1;
-    core_pins = {core_pins[2:0], rst_n};
+    core_pins = {core_pins[3:0], rst_n};
     if (core_pins[1:0] == 2'b01)
       core_release_edge = edge_index;
     if (!rst_n && core_pins[1])
@@ -616,21 +618,21 @@ module mvem_tb;
     if (scan_out != 8'h00)
       fail($sformatf("scan_out is %h with test_mode low", scan_out));
 
-    // no transfer from the second assertion edge to the second release edge
-    if ((!core_pins[1] || !core_pins[2]) && (act_ready || map_ready || res_valid))
+    // no transfer from the third assertion edge to the fourth release edge
+    if ((!core_pins[2] || !core_pins[3]) && (act_ready || map_ready || res_valid))
       fail($sformatf("act_ready %0d map_ready %0d res_valid %0d during a core reset",
                      act_ready, map_ready, res_valid));
 
-    // both streams ready after release edge 3
-    if (core_pins == 4'b0111) begin
+    // both streams ready after release edge 4
+    if (core_pins == 5'b01111) begin
       if (!act_ready)
-        fail("act_ready low after the third release edge of a core reset");
+        fail("act_ready low after the fourth release edge of a core reset");
       if (!map_ready && last_tick_edge != cycle_count && !ring_busy_in_reset)
-        fail("map_ready low after the third release edge of a core reset, with no tick and a quiet ring");
+        fail("map_ready low after the fourth release edge of a core reset, with no tick and a quiet ring");
     end
 
     // stalled result held
-    if (res_stalled && core_pins[1:0] == 2'b11 && (!res_valid || res_data != res_stalled_word))
+    if (res_stalled && core_pins[2:0] == 3'b111 && (!res_valid || res_data != res_stalled_word))
       fail($sformatf("stalled result %h changed to valid %0d word %h", res_stalled_word, res_valid, res_data));
     if (res_valid && !res_stalled) begin
       res_presented_edge = cycle_count;
@@ -869,9 +871,9 @@ module mvem_tb;
   endfunction
 
   // rst_n is sampled low at the given number of edges. Returns on the falling
-  // edge before release edge 3, the first at which a tick is taken. Words
-  // taken at the first two assertion edges are discarded, so the actuator
-  // words of act_step are offered from assertion edge 3, when act_ready is low.
+  // edge before release edge 4, the first at which a tick is taken. Words
+  // taken at assertion edges 1 to 3 are discarded, so the actuator words of
+  // act_step are offered from the edge after the third, when act_ready is low.
   task automatic core_reset_pulse(int cycles, bit tick_inside, int act_step);
     align_core();
     rst_n = 1'b0;
@@ -903,7 +905,7 @@ module mvem_tb;
       end
     end
     rst_n = 1'b1;
-    wait_cycles(2);
+    wait_cycles(3);
   endtask
 
   task automatic run_case_step(int step);
@@ -1043,7 +1045,7 @@ module mvem_tb;
     rst_n = 1'b1;
     fork
       wait_ring_cycles(2);
-      wait_cycles(2);
+      wait_cycles(3);
     join
     forget_core_state();
   endtask
@@ -1060,8 +1062,12 @@ module mvem_tb;
   // WORKLOAD
   int schedule_last_slot [0:63];
 
+  // A credit comes back L + d cycles after its last pass issued, in the cycle
+  // of an issue, so only the slot after that one can use it.
+  localparam int RETURN_SLOTS = (COMPLETION_LATENCY + RETURN_DELAY + 1) / 2 + 1;
+
   // Issue slots of every pass with recirculations ahead of new instances and a
-  // loop of LOOP_SLOTS. Returns 0 when the fewest credits allowed could stall it.
+  // loop of LOOP_SLOTS. Returns 0 when SETTLED_CREDITS could stall it.
   function automatic bit predict_schedule(int slot);
     int due [0:2047];
     int passes_left [0:63];
@@ -1085,7 +1091,7 @@ module mvem_tb;
         next_new++;
         returned = 0;
         for (int i = 0; i < instances; i++)
-          if (done[i] && schedule_last_slot[i] + LOOP_SLOTS + 1 <= s)
+          if (done[i] && schedule_last_slot[i] + RETURN_SLOTS <= s)
             returned++;
         if (issued_new - returned >= SETTLED_CREDITS)
           fits = 1'b0;
@@ -1227,8 +1233,8 @@ module mvem_tb;
         // settled step: one result a slot in instance order
         latency = int'(first_edge[slot] - tick_edge[slot]);
         step_cycles = int'(last_edge[slot] - tick_edge[slot]) - latency + 2;
-        if (latency <= COMPLETION_LATENCY)
-          fail($sformatf("first result %0d cycles after the tick, within the completion latency", latency));
+        if (latency != FIRST_RESULT)
+          fail($sformatf("first result %0d cycles after the tick, expected %0d", latency, FIRST_RESULT));
         if (recirculations != 0)
           fail($sformatf("settled step has %0d recirculations", recirculations));
         for (int i = 0; i < instances; i++)
@@ -1860,18 +1866,18 @@ module mvem_tb;
     fork
       begin
         @(cycle_done);
-        if (cycle_count != core_release_edge + 2)
-          fail($sformatf("core reset released at edge %0d, expected %0d", core_release_edge, cycle_count - 2));
+        if (cycle_count != core_release_edge + 3)
+          fail($sformatf("core reset released at edge %0d, expected %0d", core_release_edge, cycle_count - 3));
       end
       begin
         reload_state();
-        if (map_first_edge != core_release_edge + 3)
-          fail($sformatf("first state word taken %0d edges after the release, not at release edge 4",
+        if (map_first_edge != core_release_edge + 4)
+          fail($sformatf("first state word taken at release edge %0d, not at release edge 5",
                          map_first_edge - core_release_edge + 1));
       end
     join
-    if (act_first_edge != core_release_edge + 3)
-      fail($sformatf("first actuator word taken %0d edges after the release, not at release edge 4",
+    if (act_first_edge != core_release_edge + 4)
+      fail($sformatf("first actuator word taken at release edge %0d, not at release edge 5",
                      act_first_edge - core_release_edge + 1));
 
     // maps as loaded before the reset, configuration applied again
@@ -1967,7 +1973,7 @@ module mvem_tb;
   endfunction
 
   // The core answers a capture that waited through its reset as one raised just
-  // as it leaves the reset, with the acknowledge at release edge 6. The ring
+  // as it leaves the reset, with the acknowledge at release edge 7. The ring
   // then takes the same number of its edges to finish at every phase of the
   // release. Returns that number, counted from the first ring edge after the
   // acknowledge rises.
@@ -1994,7 +2000,7 @@ module mvem_tb;
                    + phase * period;
     wait_core_time(release_time);
     rst_n = 1'b1;
-    acknowledge_edge = ring_edge_after($realtime + period / 2.0 + 5.0 * period);
+    acknowledge_edge = ring_edge_after($realtime + period / 2.0 + 6.0 * period);
     wait_ring_quiet(400);
     lag = int'((ring_rise_time - acknowledge_edge) / RING_PERIOD);
 
@@ -2010,7 +2016,8 @@ module mvem_tb;
   // position a step with capped instances and overrun ticks leaves counts that
   // differ from zero in every counter, so a capture reads the snapshot from
   // before the reset, the zero snapshot from after it, or is marked invalid.
-  localparam int RELOAD_FIRST = -6;         // clk cycles from the capture's ring edge to the rst_n fall
+  // At the first position the core runs again before the capture's ring edge.
+  localparam int RELOAD_FIRST = -7;         // clk cycles from the capture's ring edge to the rst_n fall
   localparam int RELOAD_LAST = 24;
   localparam int RELOAD_OVERRUNS = 3;
 
@@ -2338,7 +2345,7 @@ module mvem_tb;
       begin
         wait_cycles(3);
         rst_n = 1'b1;
-        wait_cycles(2);
+        wait_cycles(3);
         offer_map_now(word);
         map_queue.push_back(word);
         wait_maps_sent(100);
