@@ -298,7 +298,8 @@ def check_pass_words(name, summary):
                                "actuator word on a later pass" % (name, number, record["blind_words"]))
 
 
-CAP_CONFIG = dict(WORKLOAD_CONFIG, pass_cap=2)
+CAP_CONFIG = dict(WORKLOAD_CONFIG, c_flow=0x81C9, k_shaft=0x1F6D, k_boost=0x10B3, k_exhaust=0x203E,
+                  pass_cap=2)
 
 
 def cap_case():
@@ -369,8 +370,8 @@ def check_traffic(summary, hits):
         raise RuntimeError("traffic steps 1 to 3 must recirculate")
 
 
-EDGES_CONFIG = dict(gain=0x9000, tol=4, c_speed=0x8800, c_flow=0x9000, inv_pamb=0x4400,
-                    k_shaft=0x2000, k_boost=0x1000, k_exhaust=0x2000, pass_cap=15)
+EDGES_CONFIG = dict(gain=0x9000, tol=4, c_speed=0x8800, c_flow=0x90B7, inv_pamb=0x4400,
+                    k_shaft=0x2039, k_boost=0x10D4, k_exhaust=0x1F8A, pass_cap=15)
 
 # Placed instances: shaft speed, boost, exhaust and intake pressure, 1/p_boost
 # (0 for the true reciprocal), then throttle, pumping, wastegate and fuel.
