@@ -1797,6 +1797,8 @@ module mvem_tb;
     int phases;
     int lag;
     int first_lag;
+    logic [47:0] kept_word;
+    logic [47:0] dropped_word;
 
     start_case("traffic");
     if (step_count < 3)
@@ -1914,6 +1916,29 @@ module mvem_tb;
       wait_closed(step_index, 20000);
       wait_idle(2000);
     end
+
+    // State words of instances 0 and 1 taken at assertion edges 1 and 2. The
+    // first reset points the state writes at S0, which the step after the
+    // second reads, and the step shows speed and boost as stored.
+    kept_word = {8'h21, 8'h00, state_n[0] ^ 16'h0a5a, state_pb[0] ^ 16'h0124};
+    dropped_word = {8'h21, 8'h02, state_n[1] ^ 16'h05a5, state_pb[1] ^ 16'h0242};
+    core_reset_pulse(3, 1'b0, -1);
+    wait_idle(2000);
+    offer_map_now(kept_word);
+    map_queue.push_back(dropped_word);
+    core_reset_pulse(3, 1'b0, -1);
+    if (previous_map_edge != core_release_edge - 3 || last_map_edge != core_release_edge - 2)
+      fail($sformatf("map words taken at assertion edges %0d and %0d, expected 1 and 2",
+                     previous_map_edge - core_release_edge + 4, last_map_edge - core_release_edge + 4));
+    ring_request(1'b0);
+    push_act_step(0);
+    slot = prepare_step();
+    expect_config(slot, 0, CONFIG_Z);
+    expect_word[slot][0][0][47:16] = kept_word[31:0];
+    tick_step(0, step_index);
+    wait_closed(step_index, 20000);
+    wait_idle(2000);
+    reload_state();
 
     // reset at each cycle of a capture
     for (int k = -3; k <= 30; k++)
