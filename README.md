@@ -61,14 +61,14 @@ sign-off run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | bench, commit 8fe54dd |
-| Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | bench, commit 8fe54dd |
-| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | bench, commit 8fe54dd |
-| Step latency, tick to first result | recorded | 35 cycles | bench, commit 8fe54dd |
+| Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | bench, commit 0f3317a |
+| Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | bench, commit 0f3317a |
+| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | bench, commit 0f3317a |
+| Step latency, tick to first result | L + 3 = 35 cycles, checked exactly | 35 cycles | bench, commit 0f3317a |
 | Bench on the synthesised and final netlists, memory BIST included | every run | 22 of 22 | gatesim, run fourth-pass |
-| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, commit cf54dd3 (27 of 30 on the RTL of 8fe54dd) |
-| Mutants caught, control logic | 14 of 20 | 18 of 20 | mutants, commit cf54dd3 (17 of 20 at 8fe54dd) |
-| Coverage, lines and branches | 90% each | 99.5% and 99.0% | coverage, commit cf54dd3 |
+| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, commit 0f3317a (27 of 30 at cf54dd3 and on the RTL of 8fe54dd) |
+| Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, commit 0f3317a (18 of 20 at cf54dd3, before the reset copies; 17 of 20 at 8fe54dd) |
+| Coverage, lines and branches | 90% each | 99.5% and 98.7% | coverage, commit 0f3317a (99.5% and 99.0% at cf54dd3) |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 64,580 | synthesis of commit f765d27 (62,038 at 8fe54dd, 56,966 at f25f721, which the sign-off size check passed) |
 | SRAMs | 14 | 14 | synthesis |
 | Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.315 ns, TNS -183.6 ns after the ECO (third-pass-final without repair: -2.617 ns) | sign-off, run fourth-pass (RTL 8fe54dd) |
@@ -83,8 +83,8 @@ sign-off run.
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.55 times (386 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10 | own script, run fourth-pass |
 | Utilisation over the L | 52% | 50.22% (52% needs 2336.60 x 2340.97 um) | own script, run fourth-pass |
 
-Surviving mutants (draw of the current RTL, commit cf54dd3). Five survive,
-each judged unobservable at the ports by argument, which is not a proof:
+Surviving mutants (draw of commit 0f3317a). Six survive. Five are judged
+unobservable at the ports by argument, which is not a proof:
 
 - bit 11 of an inner entry of the integrator's new exhaust pressure chain,
   and bit 5 of solve stage 0's `iterate_4`, inverted on load: each register
@@ -95,6 +95,16 @@ each judged unobservable at the ports by argument, which is not a proof:
   registers that every issue reloads before they are read;
 - the turbine flow chain shifting without its valid bit: the wrong value
   reaches only the turbine flow of state word 1, which nothing reads.
+
+The sixth, the map index's reset copy stuck at 1, is caught only by the
+RTL's assertions. The map index is then never cleared, so a pass issued in
+the cycle before a core reset asserts reaches the interpolator and the first
+solve stage just after they leave the reset. The integrators take the valid
+bit of a pass from their own chain, which the sequencer starts, so the pass
+writes neither state nor a result. With assertions live the integrators'
+check of the solve output against their own chain fails in the core_reset
+run (`make check-assertions`), but the sign-off's mutant runs have no
+assertions, and no port-level test for it has been found.
 
 The port traces and randomised runs that backed these arguments were made on
 the RTL of 8fe54dd and have not been repeated.
