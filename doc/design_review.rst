@@ -235,7 +235,8 @@ one and three stages.
        With only the ready window moved in a copy of the bench, 11 of 12
        runs pass, and ``core_reset`` fails only on its two first-word
        checks, where the RTL follows the interface
-     - every run (all twelve fail as committed)
+     - every run: the bench now expects the release at edge 4 and the
+       first words at edge 5, and all twelve runs pass
    * - 21
      - At one solve stage the back half waits from E = 13 to B = 21, so p
        and psi are carried eight cycles and L goes from 24 to 32. The held
