@@ -18,9 +18,7 @@ module mvem_sram_256x64 (
   output logic        bist_fail
 );
 
-  localparam int BYTES = 8;
-
-  logic [BYTES-1:0] byte_mismatch;
+  logic [63:0] bit_mismatch;
 
   // MACRO
   RM_IHPSG13_1P_256x64_c2_bm_bist sram (
@@ -44,17 +42,15 @@ module mvem_sram_256x64 (
   );
 
   // FAIL FLAG
-  // The compare is registered per byte before the sticky flag because the macro's
-  // clock-to-output leaves too little of the cycle for a full-width reduction.
-  // A mismatch therefore sets bist_fail one edge later than a direct compare would.
+  // Each bit's compare is registered before the sticky flag, because the macro's
+  // clock-to-output leaves room for one gate before a register. A mismatch
+  // therefore sets bist_fail one edge later than a direct compare would.
   always_ff @(posedge clk) begin
-    for (int index = 0; index < BYTES; index++) begin
-      byte_mismatch[index] <= bist_check & (read_data[8*index +: 8] != bist_expect[8*index +: 8]);
-    end
+    bit_mismatch <= {64{bist_check}} & (read_data ^ bist_expect);
 
     if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (|byte_mismatch) begin
+    end else if (|bit_mismatch) begin
       bist_fail <= 1'b1;
     end
   end
