@@ -329,5 +329,5 @@ check-assertions-fault:
 RESET_DB ?= $(FLOW_BUILD)/6_final.odb
 
 check-reset-paths:
-	CHECK_DB=$(RESET_DB) $(if $(wildcard $(RESET_DB:.odb=_slow.spef)),CHECK_SPEF=$(RESET_DB:.odb=_slow.spef)) \
+	CHECK_DB=$(RESET_DB) $(if $(wildcard $(RESET_DB:.odb=_slow.spef)),CHECK_SPEF_PREFIX=$(RESET_DB:.odb=)) \
 	  $(OPENROAD) scripts/check_reset_paths.tcl

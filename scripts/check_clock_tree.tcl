@@ -80,7 +80,19 @@ if {!$has_tree && !$trial} {
 # TIMING
 set ::clock_tree_built $has_tree
 read_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : "constraints/mvem_func.sdc"}]
-source $platform/setRC.tcl
+# The estimate takes the platform's wire RC with the slow corner's capacitance scale, as the flow does.
+set scale [dict get $::env(WIRE_CAP_SCALE) slow]
+set file [open $platform/setRC.tcl]
+foreach line [split [read $file] \n] {
+  if {![regexp {^set_(layer|wire)_rc } $line]} continue
+  set options [lrange $line 1 end]
+  set at [lsearch -exact $options -capacitance]
+  if {$at >= 0} {
+    lset options $at+1 [expr {[lindex $options $at+1] * $scale}]
+  }
+  [lindex $line 0] {*}$options
+}
+close $file
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "SPEF $::env(CLOCK_SPEF)"

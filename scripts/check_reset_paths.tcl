@@ -2,8 +2,11 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage $::env(CHECK_DB)
 
 # PARASITICS
-if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
+# Each corner reads its own SPEF, since the extraction's capacitance is scaled per corner.
+if {[info exists ::env(CHECK_SPEF_PREFIX)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(CHECK_SPEF_PREFIX)_$corner.spef
+  }
 } else {
   estimate_parasitics -placement
 }
