@@ -18,7 +18,7 @@ COMMON = flow/common.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,C
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco finish views gds layout
+  eco_extract eco_shift eco finish views gds layout
 
 all: place
 
@@ -95,10 +95,23 @@ detail_route: global_route
 	  --input $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl $(CLOCKED) \
 	  --output $(FLOW_BUILD)/5_2_detail_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
-eco: detail_route
+# The ECO extracts in a session that saves no database, repairs shift hold and then func on the routed block,
+# and routes only the nets that the repairs changed.
+ECO_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_3_eco_$(corner).spef)
+
+eco_extract: detail_route
+	@$(STAGE) 5_3_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco_extract.tcl \
+	  $(COMMON) --output $(ECO_SPEF) -- $(OPENROAD) flow/eco_extract.tcl
+
+eco_shift: eco_extract
+	@$(STAGE) 5_3_eco_shift --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,ECO' \
+	  --input $(FLOW_BUILD)/5_2_detail_route.odb $(ECO_SPEF) flow/eco_shift.tcl flow/routing.tcl $(CLOCKED) \
+	  --output $(FLOW_BUILD)/5_3_eco_shift.odb -- env MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/eco_shift.tcl
+
+eco: eco_shift
 	@$(STAGE) 5_3_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
-	  --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_3_eco.odb -- \
-	  $(OPENROAD) flow/eco.tcl
+	  --input $(FLOW_BUILD)/5_3_eco_shift.odb $(ECO_SPEF) flow/eco.tcl flow/routing.tcl $(CLOCKED) \
+	  --output $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .lef .def $(foreach corner,$(CORNERS),_$(corner).spef))
 

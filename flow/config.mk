@@ -125,6 +125,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DETAILED_ROUTE_END_ITERATION = 24
 
 # ECO
-# The routed block still misses setup on the interpolator lanes, hold at the fast corner and slew on a few long
-# nets, so the ECO repairs them on extracted parasitics and routes the block again.
+# The routed block still misses setup on the interpolator lanes, recovery behind the core reset and hold in both
+# modes, so the ECO repairs them on extracted parasitics and routes only the nets that the repair changed.
 export ECO_REPAIR = 1
+# One extraction rules file for each corner, in the order of CORNERS.
+export ECO_EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clocked.tcl
+source $::env(FLOW_DIR)/routing.tcl
+if {!$::env(ECO_REPAIR)} {
+  file copy -force $build/5_2_detail_route.odb $build/5_3_eco_shift.odb
+  exit
+}
+load_clocked_stage $build/5_2_detail_route.odb
+set reports $build/reports
+file mkdir $reports
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TREE_LAYERS)
+
+# PARASITICS
+# Nets that the repair changes take their parasitics from the global routes, and every other net keeps the
+# parasitics extracted from its wires.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_3_eco_$corner.spef
+}
+report_stage_timing 5_3_eco_shift_before
+
+# SHIFT HOLD
+# This session reads the shift constraints, where each scan input is timed from the previous flop of its chain.
+# The constraints of the two modes cannot share a session, so func is repaired in the next stage.
+set cells [record_cells]
+set nets [record_nets]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+legalise_repaired $cells
+set changed [unroute_changed_nets $nets]
+puts "eco: shift hold repair changed [llength $changed] nets"
+# Incremental global routing overflows where the repaired nets cross crowded gcells. The overflow is reported and
+# accepted, and the detailed router takes those nets round it.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_shift_congestion.rpt
+report_stage_timing 5_3_eco_shift
+
+save_stage 5_3_eco_shift
