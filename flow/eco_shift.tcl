@@ -23,7 +23,8 @@ report_stage_timing 5_3_eco_shift_before
 
 # SHIFT HOLD
 # This session reads the shift constraints, where each scan input is timed from the previous flop of its chain.
-# The constraints of the two modes cannot share a session, so func is repaired in the next stage.
+# The constraints of the two modes cannot share a session, so func is repaired in the next stage, which also
+# repairs any setup that these hold buffers cost.
 set cells [record_cells]
 set nets [record_nets]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
