@@ -41,6 +41,15 @@ routing check passes, and only 1 slew and 27 capacitance pins are over,
 but setup (-3.122 ns) and hold (-0.107 ns) came out worse, so run
 fourth-pass stays the whole sign-off run of record.
 
+The ECO now extracts in a session that saves no database, repairs shift
+hold and then func on the routed block, and routes only the nets that the
+repair changed (runs/incremental_eco.rst). On run fifth-pass's routed block
+it took 58 minutes at 4 threads with no router marker and no antenna net,
+and the sign-off's slack check gave setup -2.882 ns, recovery -0.056 ns and
+hold -0.018 ns at the fast corner in both modes (run fifth-eco). The
+sign-off's routing check then found the clock trunk open where the
+router rerouted part of its Metal5 run, so that result is not used yet.
+
 RTL freeze is declared at commit 8fe54dd. Later RTL changes need a reason
 from a report, a review or a failing test. The frozen RTL gives 87,234
 cells of 1,292,996 um2 and 14 SRAMs of 780,223 um2 in the final database

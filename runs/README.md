@@ -14,3 +14,4 @@
 | [fourth-pass](fourth_pass.rst) | RTL 8fe54dd, flow 146ea20 | ECO repair and second route, final database, GDS, whole sign-off with --record (FAIL: slack, electrical, clocks, routing, DRC) | -2.315 (sign-off), -1.797 (flow report) | -183.6 | met slow, -0.004 fast, -0.148 shift | 0 | 46 router markers; routing check 8 and DRC M2.b 16, all at the result pins | 1,292,996 | 50.22% |
 | [fifth-grt](fifth_pass.rst) | flow of this commit's global route stage, on run fourth-pass's tree (scratch) | global route with timing repair | -1.452 at global route | -37.6 | +0.011 (fast +0.012) | 0 | not routed | not recorded | not measured |
 | [fifth-pass](fifth_pass.rst) | RTL 8fe54dd, flow 2e83765 with ECO_REPAIR = 0 (scratch) | final database, GDS; sign-off of routing, antenna, slack, electrical, clocks, LVS, power and IR only | -3.122 (sign-off), -2.626 (flow report) | -117.2 | -0.066 slow, -0.107 fast, -0.204 shift | 0 | 0 router markers; routing check clean; DRC not run | 1,317,808 | 50.83% |
+| [fifth-eco](incremental_eco.rst) | run fifth-pass's detailed route, ECO of this commit (scratch, 4 threads) | incremental ECO (58 minutes), final database; sign-off of slack, routing, antenna, electrical and clocks only | -2.882 (sign-off), -2.386 (flow report) | -89.2 | +0.056 slow, -0.018 fast, shift -0.018 fast | not measured | 0 router markers, 0 antenna nets; routing check 1 open (clock trunk); DRC not run | not measured | not measured |
