@@ -20,3 +20,4 @@
 | [synth-area](synthesis_delay.rst) | RTL 8fe54dd, flow a176580, fixed outline and port buffers (scratch, 2 threads) | timing repair | -0.604 | -1.5 | -0.227 (fast -0.087) | not routed | not routed | 1,223,713 | 50.26% placed |
 | [synth-speed](synthesis_delay.rst) | as synth-area with ABC_AREA = 0 (scratch) | timing repair | -1.393 | -106.3 | -0.167 (fast -0.066) | not routed | not routed | 1,434,530 | 55.55% placed |
 | [synth-noabc](synthesis_delay.rst) | as synth-area with SYNTH_ARGS = -booth -noabc (scratch) | timing repair | -1.068 | -4.7 | -0.258 (fast -0.126) | not routed | not routed | 1,268,917 | 51.40% placed |
+| [fifth-eco](incremental_eco.rst) | run fifth-pass's detailed route, ECO of this commit (scratch, 4 threads) | incremental ECO (58 minutes), final database; sign-off of slack, routing, antenna, electrical and clocks only | -2.882 (sign-off), -2.386 (flow report) | -89.2 | +0.056 slow, -0.018 fast, shift -0.018 fast | not measured | 0 router markers, 0 antenna nets; routing check 1 open (clock trunk); DRC not run | not measured | not measured |
