@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 OPENROAD = openroad -no_splash -no_init -exit -threads $(NUM_CORES)
 STAGE = python3 scripts/stage.py --dir $(FLOW_BUILD)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
-COMMON = flow/common.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,CORNERS
+COMMON = flow/common.tcl flow/checks.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,CORNERS
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \

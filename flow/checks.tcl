@@ -101,7 +101,8 @@ proc mark_port_buffers {} {
 }
 
 # Hold repair stopped with RSZ-3009 on an input port whose only load was its don't-touch buffer, so the marks are
-# lifted for it. A delay cell that it puts on a port's net becomes that port's buffer and takes the mark.
+# lifted for it. A delay cell that it puts on a port's net becomes that port's buffer and takes the mark, after its
+# supply pins are connected, since global_connect passes over a don't-touch cell.
 proc repair_hold {args} {
   foreach term [[ord::get_db_block] getBTerms] {
     set buffer [port_buffer $term]
@@ -110,6 +111,7 @@ proc repair_hold {args} {
     }
   }
   repair_timing -hold {*}$args
+  global_connect
   mark_port_buffers
 }
 
