@@ -3,7 +3,7 @@ set -euo pipefail
 source=$1
 work=$(mktemp -d /tmp/check_floorplan.XXXXXX)
 trap 'rm -rf "$work"' EXIT
-openroad="openroad -no_splash -no_init -exit -threads ${NUM_CORES:-8}"
+openroad="openroad -no_splash -no_init -exit -threads ${FAULT_THREADS:-${NUM_CORES:-8}}"
 caught=0
 missed=0
 

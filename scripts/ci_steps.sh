@@ -16,17 +16,17 @@ step() {
 }
 
 # LANES
-# The flow lane holds the long path: synthesis to placement. The fault cases take four threads each, so that
-# they fit beside global placement's eight.
+# The flow lane holds the long path: synthesis to placement. The fault cases run their own sessions at four threads,
+# so that they fit beside global placement's eight. NUM_CORES stays as it is, because the stages' stamps hold it.
 flow_lane() {
   step grid
   step check-sources
   step check-sources-fault
-  step check-flow-fault NUM_CORES=4 &
+  FAULT_THREADS=4 step check-flow-fault &
   step detail_place
   step check-floorplan
   step early &
-  step check-floorplan-fault NUM_CORES=4
+  FAULT_THREADS=4 step check-floorplan-fault
   wait
 }
 

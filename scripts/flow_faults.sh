@@ -2,7 +2,7 @@
 set -euo pipefail
 work=$(mktemp -d /tmp/flow_faults.XXXXXX)
 trap 'rm -rf "$work"' EXIT
-openroad="openroad -no_splash -no_init -exit -threads ${NUM_CORES:-8}"
+openroad="openroad -no_splash -no_init -exit -threads ${FAULT_THREADS:-${NUM_CORES:-8}}"
 caught=0
 missed=0
 
