@@ -175,8 +175,8 @@ specification's clocks, resets and modes section, are:
 Reset           Minimum low time                 At release
 ==============  ===============================  =============================
 ``rst_n``       sampled low at 3 ``clk`` edges   ``step_tick`` acts from the
-                (any low time of 30 ns)          3rd edge sampled high, and
-                                                 words are taken from the 4th
+                (any low time of 30 ns)          4th edge sampled high, and
+                                                 words are taken from the 5th
 ``ring_rst_n``  sampled low at 2 ``ring_clk``    a shift, capture or update
                 edges (any low time of 150 ns)   acts from the 3rd edge
 ==============  ===============================  =============================
@@ -185,9 +185,9 @@ A core reset keeps the SRAM contents, but the host must reload the state
 banks before the next step. It returns the configuration to its defaults
 and drops a staged one, while the status snapshot survives. A ring reset
 keeps the staging register, the configuration and the snapshot. Each
-reset's full effect is in the specification. The core's reset distribution
-is being reworked, so these lengths may change, and the chip should be
-able to lengthen both.
+reset's full effect is in the specification. The core reset reaches each
+unit through a registered copy of the synchroniser's output, which adds
+the fourth edge at release.
 
 In shift, ``test_mode`` bypasses both synchronisers, and the tester drives
 each reset in step with its shift clock.
