@@ -1,24 +1,8 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
 source $::env(FLOW_DIR)/routing.tcl
-if {!$::env(ECO_REPAIR)} {
-  file copy -force $build/5_2_detail_route.odb $build/5_3_eco_shift.odb
-  exit
-}
-load_clocked_stage $build/5_2_detail_route.odb
+open_eco_stage 5_2_detail_route.odb 5_3_eco_shift
 set reports $build/reports
-file mkdir $reports
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TREE_LAYERS)
-
-# PARASITICS
-# Nets that the repair changes take their parasitics from the global routes, and every other net keeps the
-# parasitics extracted from its wires.
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_3_eco_$corner.spef
-}
 report_stage_timing 5_3_eco_shift_before
 
 # SHIFT HOLD

@@ -131,3 +131,21 @@ proc unroute_changed_nets {before} {
   }
   return $changed
 }
+
+# An ECO stage opens the routed database without its fillers. Nets that the repair changes take their parasitics
+# from the global routes, and every other net keeps the parasitics extracted from its wires.
+proc open_eco_stage {input output} {
+  if {!$::env(ECO_REPAIR)} {
+    file copy -force $::build/5_2_detail_route.odb $::build/$output.odb
+    exit
+  }
+  load_clocked_stage $::build/$input
+  file mkdir $::build/reports
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TREE_LAYERS)
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::build/5_3_eco_$corner.spef
+  }
+}
