@@ -199,3 +199,7 @@ Not done
   capacitance at the fast corner, where sign-off takes 0.88 times it.
 - Setup and the last 11 recovery misses, which sizing and buffering do not
   close.
+- A run of the stages as they now stand. Since run fifth-eco they take the
+  flow's per-corner extraction, the hold repair that keeps the port
+  buffers, and one proc that opens the routed database for both repair
+  stages.
