@@ -1,0 +1,115 @@
+Sixth pass: the pipelined RTL on the fixed outline, to global route
+=====================================================================
+
+Run sixth-pass is the first run of the pipelined interpolator and
+integrators, the per-unit reset copies, the ring's capture rule and the
+per-bit BIST compare, on the fixed outline with port buffers, the per-corner
+wire capacitance, the far-sink clock buffers and the new grid. It ran from a
+clean clone at commit d9f3403 (8 threads, build outside the checkout) up to
+the shift hold stage, which stopped, and from commit d3d05f3 after that.
+
+A probe at 4 threads in the main checkout, a few commits earlier (without
+the per-bit compare and the grid), reached placement repair at -0.211 ns and
+stopped in the clock tree stage on hold repair::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'act_data[52]'.
+
+Hold repair chose the input port's net, whose only load was the port's
+don't-touch buffer. Hold repair now lifts the marks for its own run and marks
+the port's new first cell after it (07a2136). The probe's worst path at
+placement and after the tree was the BIST compare behind an SRAM output
+(``u_tmap3.byte_mismatch``, -0.21 and -0.565 ns), because the macro's 5.2 ns
+clock-to-output leaves room for one gate and the byte compare took three.
+The wrappers now register the compare per bit (d9f3403).
+
+In the run itself, the shift hold stage then stopped on a cell that hold
+repair had put on a port's net::
+
+    [WARNING ODB-0383] hold47948 is marked do not touch and will be skipped in global connections.
+    Error: shift_hold.tcl, 21 2 supply pins are unconnected: hold47948/VDD hold47948/VSS
+
+Hold repair now connects the supplies of its new cells before it marks them
+(d3d05f3), and the stage was rerun from the tree database.
+
+Results
+-------
+
+All figures are the flow's own, on placement or global-route estimates with
+the slow corner's capacitance 1.12 times nominal, so they are estimates.
+
+=================================  ===============================  ==================================
+Figure                             Run sixth-pass                   Frozen RTL (8fe54dd)
+=================================  ===============================  ==================================
+Logic cells after synthesis        66,439                           62,038
+Flops                              9,436                            8,275
+Setup after placement repair       -0.249 ns (TNS -4.0 ns)          -0.860 ns (run fourth-pass's
+                                                                    database, same capacitance)
+Setup after the tree               -0.555 ns (TNS -1.6 ns)          not measured on this capacitance
+Hold after the tree, slow / fast   +0.179 / +0.052 ns               +0.096 / +0.050 ns (run third-pass,
+                                                                    nominal capacitance)
+Clock pin slew, typical            83 ps (placement estimate)       301 ps (sign-off, routed)
+Clock insertion, own script        3.051 ns max, 20 sinks over      3.035 ns (run fourth-pass's tree,
+                                   3.0 ns (placement estimate)      placement estimate)
+Reset paths, own script            -0.128 ns (placement estimate)   -0.683 ns (routed, run fourth-pass)
+Utilisation over the L             54.80% after the tree            52.0% (run fourth-pass's cells on
+                                                                    this outline)
+Global route overflow              1,719                            0 (run fifth-pass)
+=================================  ===============================  ==================================
+
+The three worst setup paths after the tree end in the map index's gain
+product, whose operand comes straight from the ring's hold rank
+(``u_ring.hold_rank[1]`` to ``u_mapidx.gain_product[8]``, with a 0.16 pF
+wire of 2.06 ns slew on its last gate). At placement the worst were the same
+product, the integrators' power products and one interpolator lane, each
+within 0.25 ns. The placement picture coloured by unit is
+``sixth_pass/placement_units.png`` (interpolator red, map index orange,
+solve stages green and cyan, integrators blue, sequencer purple, result
+path brown, ring pink, BIST olive). The integrators spread over the whole
+north arm and into the west of the south arm, which is why one reset copy
+cannot sit near all of their clears.
+
+Global route
+------------
+
+The global route stage stopped with GRT-0116::
+
+    Metal1           47063         13528           28.74%             1 /  0 /  4
+    Metal2          572134        262172           45.82%             0 /  0 /  0
+    Metal3          704961        355159           50.38%             2 /  0 / 10
+    Metal4          869475        183088           21.06%             0 /  0 /  0
+    Metal5          761188        186702           24.53%             3 /  1 / 67
+    TopMetal1         129970         16752           12.89%             0 /  5 / 1638
+    Total          3084791       1017401           32.98%             6 /  6 / 1719
+
+Against run fifth-pass, Metal5 has 29% fewer resources (761,188 against
+1,067,832), which is the new grid's denser straps, and demand is 19% higher
+(1,017,401 against 857,222), from the larger netlist on a die that is now
+1.5% smaller each way. The 2D report lists 40 congested cells, most of them
+by the state banks' pins in the north arm (x 700 to 800 um, y 1,900 to
+2,100 um). Where TopMetal1's 1,638 overflow lies was not found in this run.
+
+To see the timing that the routes give, the stage was run again on a copy
+of the tree database with ``-allow_congestion`` (scratch, not committed).
+Before any repair, the global-route estimate gives::
+
+    slow  setup worst slack   -4.397 ns, TNS -1001.327 ns
+    slow  hold  worst slack   -0.476 ns, TNS    -0.983 ns
+    fast  hold  worst slack   -0.483 ns, TNS    -4.710 ns
+
+The worst paths run from the per-bit compare registers of S1 and S0 into
+their sticky fail flags (``u_state1.bit_mismatch[2]`` to
+``u_state1.bist_fail``, -4.40 ns), through a ``nand4_1`` that drives
+0.46 pF with 8.26 ns of slew, and from ``u_seq.bank_select`` into the
+state word mux through chains of ``buf_1``. These are wires that the
+electrical repair at global route buffers (it found 1,385 slew and 101
+capacitance violations and inserted 1,270 buffers). The first rerun stopped
+after that repair, because the incremental route that follows it had no
+``-allow_congestion`` (GRT-0232).
+
+Not run
+-------
+
+Detailed routing, the ECO, the final database and every sign-off check on
+this run. The utilisation and clock insertion figures fail their own
+scripts on the estimates and are listed in signoff/pending.

@@ -18,87 +18,99 @@ with the pin order and the grid's current tables beside them.
 
 ## State
 
-The block is **not signed off**. The flow runs from synthesis to GDS and
-hand-off views, and the whole sign-off has been run on the routed block of
-run fourth-pass (runs/fourth_pass.rst): run third-pass's detailed route
-(RTL 8fe54dd) taken through the ECO, which repairs on extracted parasitics
-and routes the whole block again, the final database, GDS and `signoff run
-signoff/mvem.toml --record`. The verdict is SIGNOFF FAIL. Bench, coverage,
-mutants, equivalence to the RTL, netlist simulation with memory BIST,
-crossings, antenna, LVS, static IR and power pass. Setup misses by
-2.315 ns on the interpolator lanes, recovery by 0.328 ns, hold by 0.004 ns
-at the fast corner and by 0.148 ns in shift, 89 slew and 58 capacitance
-pins are over, 132 ports meet logic with no buffer, and clock slew at the typical corner is 301 ps. The DRC
-and the routing check fail only at the result pins, which lie between
-Metal2 tracks (M2.b 16). These items are open in signoff/pending with
-their figures, and runs/signoff.csv holds the run's figures. The own IR
-and EM script passes drop (1.46% and 1.51% at 1.25 x peak) and fails
-Metal1 rail current, because the sign-off run's power is 166 mW against
-the plan's first estimate of 85 mW. The rails carried current across from
-the narrow straps into the feeders and tap pairs. The grid now joins the
-rails to the narrow straps only and has denser Metal5, and laid over run
-fourth-pass's routing it passes the script (runs/grid_em.rst). It has not
-been placed and routed yet.
+The block is **not signed off**. The whole sign-off has been run once on a
+routed block, run fourth-pass (runs/fourth_pass.rst, RTL 8fe54dd): the
+verdict is SIGNOFF FAIL. Bench, coverage, mutants, equivalence to the RTL,
+netlist simulation with memory BIST, crossings, antenna, LVS, static IR and
+power pass. Setup misses by 2.315 ns on the interpolator lanes, recovery by
+0.328 ns, hold by 0.004 ns at the fast corner and by 0.148 ns in shift, 89
+slew and 58 capacitance pins are over, 132 ports meet logic with no buffer,
+clock slew at the typical corner is 301 ps, and the DRC and routing check
+fail at the result pins (M2.b 16). These items are open in signoff/pending
+with their figures, and runs/signoff.csv holds the run's figures. Run
+fourth-pass stays the run of record until a later run is routed and signed
+off whole.
 
-Run fifth-pass (runs/fifth_pass.rst) took the frozen RTL through the
-current flow, which repairs timing at global route and puts the pins on
-their tracks, without the ECO. Its router ended with no marker, the
-routing check passes, and only 1 slew and 27 capacitance pins are over,
-but setup (-3.122 ns) and hold (-0.107 ns) came out worse, so run
-fourth-pass stays the whole sign-off run of record.
+Since that run, each miss has a change at its cause, and none of them has
+been routed yet:
 
-The ECO now extracts in a session that saves no database, repairs shift
-hold and then func on the routed block, and routes only the nets that the
-repair changed (runs/incremental_eco.rst). On run fifth-pass's routed block
-it took 58 minutes at 4 threads with no router marker and no antenna net,
-and the sign-off's slack check gave setup -2.882 ns, recovery -0.056 ns and
-hold -0.018 ns at the fast corner in both modes (run fifth-eco). The
-sign-off's routing check then found the clock trunk open where the
-router rerouted part of its Metal5 run, so that result is not used yet.
+- RTL, after the freeze and each with its reason: register stages in the
+  interpolator and integrators with their own operand copies (f765d27, the
+  setup reports of runs fourth-pass and fifth-pass); a registered copy of
+  the core reset for each unit (c06fb44, recovery); the ring's capture
+  validity rule (7851fe5, the failing bench run `capture_reload`); the SRAM
+  wrappers' BIST compare registered per bit (d9f3403, the probe's worst
+  path). The completion latency at two stages stays 32 cycles.
+- Flow: wire capacitance scaled per corner as sign-off scales it, so that
+  the flow's report on run fourth-pass equals sign-off's -2.315 ns
+  (runs/timing_correlation.rst); the outline fixed at the limits' box; a
+  buffer on every switching port, kept through every repair; a buffer
+  beside each far clock sink (runs/placement_by_unit.rst); a grid whose
+  Metal1 rails join only the narrow straps, with denser Metal5
+  (runs/grid_em.rst); an ECO that routes only the nets it changed
+  (runs/incremental_eco.rst).
 
-RTL freeze is declared at commit 8fe54dd. Later RTL changes need a reason
-from a report, a review or a failing test. Commit f765d27 adds register
-stages to the interpolator and the integrators for the setup misses of runs
-fourth-pass and fifth-pass, and keeps the completion latency at two stages.
-No layout has been run on it yet. The frozen RTL gives 87,234
-cells of 1,292,996 um2 and 14 SRAMs of 780,223 um2 in the final database
-of run fourth-pass, 50.22% of the L core of the 2376.96 x 2381.40 um die;
-52% would need a die of 2336.60 x 2340.97 um (`make check-utilisation`).
-The netlist is about twice the plan's estimate of 31,000 cells
+Run sixth-pass (runs/sixth_pass.rst) is the first run of all of these,
+from a clean clone at 8 threads. Placement repair ended at -0.249 ns
+(TNS -4.0 ns) and the clock tree at -0.555 ns (TNS -1.6 ns) with hold met
+at both corners. The frozen RTL placed at -0.860 ns on the same
+capacitance (runs/timing_correlation.rst). The tree's clock pin slew is 83 ps at the typical
+corner on the placement estimate. Global routing then stopped with 1,719
+overflow (1,638 of them on TopMetal1), so the run has not been routed.
+With congestion allowed and before any repair, the global routes give setup -4.397 ns (TNS -1,001 ns), led by the per-bit BIST compare's reduction at the state banks and other long unbuffered wires. Utilisation over the L is 54.80% after the tree, against
+52% for the fixed outline: the pipeline, the copies and the per-bit
+compare added about 111,000 um2 of cells.
+
+Run fifth-pass (runs/fifth_pass.rst) took the frozen RTL through the flow
+that repairs timing at global route and puts the pins on their tracks,
+without the ECO. Its router ended with no marker and the routing check
+passes, but setup (-3.122 ns) and hold (-0.107 ns) came out worse. The
+incremental ECO on its routed block (run fifth-eco) took 58 minutes with
+no router marker and no antenna net, and the sign-off's slack check gave
+setup -2.882 ns, recovery -0.056 ns and hold -0.018 ns at the fast corner in
+both modes. The sign-off's routing check then found the clock trunk open
+where the router rerouted part of its Metal5 run, so that result is not
+used.
+
+RTL freeze was declared at commit 8fe54dd, and later RTL changes carry a
+reason from a report, a review or a failing test. Synthesis of d9f3403
+gives 66,439 logic cells (62,038 at 8fe54dd), buffers and ties aside, and
+14 SRAMs. The netlist is about twice the plan's estimate of 31,000 cells
 (runs/size.rst, runs/booth.rst).
 
-The outline is now fixed at 2341.44 x 2336.04 um (5,469,697 um2, within
-the specification's 5,470,000 um2), which is the 52% outline above snapped
-to whole sites and rows (runs/synthesis_delay.rst). The IR sources in
-signoff/mvem.toml are the grid's taps on that outline. `make check-sources`
-compares them with the taps that the grid stage placed, in CI and before
-the sign-off run.
+The outline is fixed at 2341.44 x 2336.04 um (5,469,697 um2, within the
+specification's 5,470,000 um2), the box that 52% gave for the frozen
+netlist snapped to whole sites and rows (runs/synthesis_delay.rst). The IR
+sources in signoff/mvem.toml are the grid's taps on that outline. `make
+check-sources` compares them with the taps that the grid stage placed, in
+CI and before the sign-off run.
 
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | bench, commit 0f3317a |
-| Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | bench, commit 0f3317a |
-| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | bench, commit 0f3317a |
-| Step latency, tick to first result | L + 3 = 35 cycles, checked exactly | 35 cycles | bench, commit 0f3317a |
+| Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | bench, commit d9f3403 |
+| Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | bench, commit d9f3403 |
+| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | bench, commit d9f3403 |
+| Step latency, tick to first result | L + 3 = 35 cycles, checked exactly | 35 cycles | bench, commit d9f3403 |
 | Bench on the synthesised and final netlists, memory BIST included | every run | 22 of 22 | gatesim, run fourth-pass |
-| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, commit 0f3317a (27 of 30 at cf54dd3 and on the RTL of 8fe54dd) |
-| Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, commit 0f3317a (18 of 20 at cf54dd3, before the reset copies; 17 of 20 at 8fe54dd) |
-| Coverage, lines and branches | 90% each | 99.5% and 98.7% | coverage, commit 0f3317a (99.5% and 99.0% at cf54dd3) |
-| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 64,580 | synthesis of commit f765d27 (62,038 at 8fe54dd, 56,966 at f25f721, which the sign-off size check passed) |
+| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, commit d9f3403 (27 of 30 at cf54dd3 and on the RTL of 8fe54dd) |
+| Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, commit d9f3403 (18 of 20 at cf54dd3, before the reset copies; 17 of 20 at 8fe54dd) |
+| Coverage, lines and branches | 90% each | 99.5% and 98.7% | coverage, commit d9f3403 (99.5% and 99.0% at cf54dd3) |
+| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,439 | synthesis of commit d9f3403, run sixth-pass (64,580 at f765d27, 62,038 at 8fe54dd, 56,966 at f25f721, which the sign-off size check passed) |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.315 ns, TNS -183.6 ns after the ECO (third-pass-final without repair: -2.617 ns) | sign-off, run fourth-pass (RTL 8fe54dd) |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -2.315 ns, TNS -183.6 ns after the ECO (third-pass-final without repair: -2.617 ns); run sixth-pass, not routed: -0.249 ns after placement repair and -0.555 ns after the tree (estimates) | sign-off, run fourth-pass (RTL 8fe54dd); flow report, run sixth-pass (d9f3403) |
 | Hold, both corners | 0 | func met at the slow corner, -0.004 ns fast (1 endpoint); shift -0.148 ns (scan_in[3], 2 endpoints) | sign-off, run fourth-pass |
 | Clock insertion delay | at most 3.0 ns | 2.89 ns, skew 0.81 ns over registers and SRAM clock pins, extracted with the slow corner's capacitance (2.76 ns and 0.76 ns on the nominal SPEF) | own script, run fourth-pass (runs/timing_correlation.rst) |
-| Reset to SRAM and clock gate enable paths | 0 | -0.683 ns with the slow corner's capacitance (-0.152 ns on the nominal SPEF, -1.65 ns before the ECO) | own script, run fourth-pass (runs/timing_correlation.rst) |
-| Global route overflow | 0 | 0 | run third-pass |
+| Clock slew at the typical corner | at most 150 ps | 301 ps on 13 sinks (run fourth-pass); 83 ps after the tree of run sixth-pass on the placement estimate | sign-off, run fourth-pass; own script, run sixth-pass |
+| Reset to SRAM and clock gate enable paths | 0 | -0.683 ns with the slow corner's capacitance (-0.152 ns on the nominal SPEF, -1.65 ns before the ECO); -0.128 ns after the tree with the per-unit copies (estimate) | own script, runs fourth-pass (runs/timing_correlation.rst) and sixth-pass |
+| Global route overflow | 0 | 0 in runs third-pass and fifth-pass; 1,719 in run sixth-pass (1,638 on TopMetal1) | global route, runs fifth-pass and sixth-pass |
 | Detailed route violations | 0 | 46 router markers after the ECO's second route and antenna loop; the sign-off routing check finds 8, all at the result pins (run fifth-pass, pins on tracks: 0 markers, routing check clean) | router and sign-off, runs fourth-pass and fifth-pass |
 | DRC on GDS | 0 | M2.b 16, all at the result pins (third-pass-final also had 74,697 minimum-area markers from ordered wires, now gone) | sign-off, run fourth-pass |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off, run fourth-pass |
 | Static IR drop at 1.25 x peak | at most 2% | VDD 1.46%, VSS 1.51% (166.6 mW at peak); this commit's grid over the same routing 1.19% and 1.23% | own script on the sign-off run's files, run fourth-pass |
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.55 times (386 segments), Metal5 up to 1.25 times (5); vias and TopMetal1 within; clock trunks at most 0.10. This commit's grid laid over the same routing: Metal1 0.84, Metal5 0.96, none over ([runs/grid_em.rst](runs/grid_em.rst)) | own script, run fourth-pass |
-| Utilisation over the L | 52% | 50.22% (52% needs 2336.60 x 2340.97 um) | own script, run fourth-pass |
+| Utilisation over the L | 52% | 50.22% on run fourth-pass's die (52% needs 2336.60 x 2340.97 um, now the fixed outline); 54.80% after the tree on the fixed outline | own script, runs fourth-pass and sixth-pass |
 
 Surviving mutants (draw of commit 0f3317a). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
