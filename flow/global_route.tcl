@@ -25,30 +25,22 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TRUNK
-# The router keeps every clock net between tree buffers on the clock layers, which crowded Metal5 and TopMetal1
-# beside the macros. Only the trunk, from clk through the root buffer to the first buffer level, stays a clock
-# net while the global routes are made, and the tree's other nets are marked as clock nets again before saving.
-# The trunk follows single buffers from the port, since repair can put one ahead of the root, and its nets get
-# double width and spacing.
+# The router takes its clock nets from the timing graph, whatever their signal type, and keeps each one that drives
+# no register on the clock layers: the trunk and every net between tree buffers, 584 of 2,524 clock nets in run
+# sixth-pass. With TopMetal1 as the only vertical clock layer they overflowed it at 1,638 places, so Metal4 is a
+# clock layer too. The trunk follows single buffers from clk, since repair can put one ahead of the root, and its
+# nets get double width and spacing.
 create_ndr -name clock_trunk -width $::env(CLOCK_TRUNK_WIDTH) -spacing $::env(CLOCK_TRUNK_SPACING)
 set trunk {}
 set net [[$block findBTerm clk] getNet]
 while {$net ne "NULL"} {
   lappend trunk $net
-  $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
   set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
 }
-set branches {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $trunk $net] < 0} {
-    $net setSigType SIGNAL
-    lappend branches $net
-  }
-}
-puts "clock trunk nets [llength $trunk], other clock nets routed as signals [llength $branches]"
+puts "clock trunk nets [llength $trunk]"
 
 # GLOBAL ROUTE
 # Global routing stops with an error when overflow remains, so a congested block never reaches detailed routing.
@@ -87,9 +79,6 @@ check_placement -verbose
 check_antennas -report_file $build/reports/5_1_antennas.txt
 
 # TIMING
-foreach net $branches {
-  $net setSigType CLOCK
-}
 estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
 report_clock_arrival 5_1_global_route
