@@ -136,7 +136,9 @@ export INSERTION_DELAY_LIMIT = 3.0
 
 # GLOBAL ROUTE
 export ROUTING_ADJUSTMENTS = Metal1 0.8 Metal2 0.3 Metal3 0.3 Metal4 0 Metal5 0 TopMetal1 0
-export CONGESTION_ITERATIONS = 15
+# The denser Metal5 straps narrow the macro channels. On run sixth-pass's placement 15 iterations left 39 wires one
+# track over in the channels and 50 cleared them.
+export CONGESTION_ITERATIONS = 50
 export ROUTED_SLEW_MARGIN = 60
 export MACRO_OBSTRUCTION_LAYERS = Metal4
 export ANTENNA_DIODE = sg13g2_antennanp
