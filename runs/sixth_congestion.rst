@@ -3,7 +3,8 @@ Sixth pass: global route overflow
 
 Run sixth-pass (commit d3d05f3) is the first run of the pipelined RTL
 (91,778 instances), the fixed outline of 2341.44 x 2336.04 um and the grid
-of the record "Grid current: rails beside the wide straps". Its global route stage stopped with GRT-0116::
+of the record "Grid current: rails beside the wide straps". Its global route
+stage stopped with GRT-0116::
 
     Metal1    47063  13528  28.74%  1 / 0 / 4
     Metal3   704961 355159  50.38%  2 / 0 / 10
@@ -110,12 +111,12 @@ iterations. The grid is unchanged, so its electromigration figures stand.
 Grid trial and electromigration
 -------------------------------
 
-The grid check of "Grid current: rails beside the wide straps" was repeated in a scratch copy of that
-commit's tree: run fourth-pass's final database with its supply wiring
-removed and the grid laid again, then ``signoff run signoff/mvem.toml --only
-power,ir`` and ``scripts/check_power.sh``. The committed grid gave that
-record's figures again (164.57 mW, Metal1 0.839, Metal5 0.955). Without the
-Metal5 straps between the state banks:
+The grid check of "Grid current: rails beside the wide straps" was repeated
+in a scratch copy of that commit's tree: run fourth-pass's final database
+with its supply wiring removed and the grid laid again, then ``signoff run
+signoff/mvem.toml --only power,ir`` and ``scripts/check_power.sh``. The
+committed grid gave that record's figures again (164.57 mW, Metal1 0.839,
+Metal5 0.955). Without the Metal5 straps between the state banks:
 
 =========  =============  ==========================
 Layer      Committed      No straps between the banks
