@@ -72,7 +72,7 @@ off the feeder
 same, no Metal5 straps     0       0       1       12      0       771,718    13
 between the state banks
 Clock layers Metal4 up,    0       0       0       0       0       761,188    0
-50 iterations (committed)
+50 iterations
 =========================  ======  ======  ======  ======  ======  =========  =====
 
 Metal2 had no overflow in any route. The last two rows are grid changes that
@@ -104,8 +104,11 @@ router's default) in place of 15, and these clear them::
     Total wirelength: 9167788 um
     Global routing runtime = 00:21:26
 
-The wire length is 0.3% below the failed route's 9,191,988 um. The route
-took 21 minutes at 2 threads beside other jobs, against 7 minutes for 15
+The routes in the table kept the trunk rule on Metal5 and TopMetal1. With
+the committed settings, where the rule also covers Metal4, the route again
+has no overflow on any layer (9,173,728 um, 21 minutes). The wire length is
+0.2% to 0.3% below the failed route's 9,191,988 um. Each route took 21
+minutes at 2 threads beside other jobs, against 7 minutes for 15
 iterations. The grid is unchanged, so its electromigration figures stand.
 
 Grid trial and electromigration
@@ -140,8 +143,5 @@ Not done
   repair and antenna repair, and their incremental routes, are unchecked,
   and no detailed route was started. Metal4 clock wiring and the channels
   have not been seen by the detailed router.
-- The routes in the table kept the trunk rule on Metal5 and TopMetal1.
-  A route with the committed rule, which also covers Metal4, was started
-  but had not finished when this record was written.
 - No trial thinned the core Metal5 straps away from the taps, which would
   need the electromigration check above for each step.
