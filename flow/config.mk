@@ -127,16 +127,18 @@ export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_SINK_REACH = 120
 export CTS_SINK_BUFFER = sg13g2_buf_8
-export CLOCK_TRUNK_WIDTH = Metal5:TopMetal1 *2
-export CLOCK_TRUNK_SPACING = Metal5:TopMetal1 *2
-export CLOCK_TREE_LAYERS = Metal5-TopMetal1
+export CLOCK_TRUNK_WIDTH = Metal4:TopMetal1 *2
+export CLOCK_TRUNK_SPACING = Metal4:TopMetal1 *2
+export CLOCK_TREE_LAYERS = Metal4-TopMetal1
 export CLOCK_WIRE_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.05
 export INSERTION_DELAY_LIMIT = 3.0
 
 # GLOBAL ROUTE
 export ROUTING_ADJUSTMENTS = Metal1 0.8 Metal2 0.3 Metal3 0.3 Metal4 0 Metal5 0 TopMetal1 0
-export CONGESTION_ITERATIONS = 15
+# The denser Metal5 straps narrow the macro channels. On run sixth-pass's placement 15 iterations left 39 wires one
+# track over in the channels and 50 cleared them.
+export CONGESTION_ITERATIONS = 50
 export ROUTED_SLEW_MARGIN = 60
 export MACRO_OBSTRUCTION_LAYERS = Metal4
 export ANTENNA_DIODE = sg13g2_antennanp
