@@ -87,7 +87,10 @@ Against run fifth-pass, Metal5 has 29% fewer resources (761,188 against
 (1,017,401 against 857,222), from the larger netlist on a die that is now
 1.5% smaller each way. The 2D report lists 40 congested cells, most of them
 by the state banks' pins in the north arm (x 700 to 800 um, y 1,900 to
-2,100 um). Where TopMetal1's 1,638 overflow lies was not found in this run.
+2,100 um). The cause and the fix are in runs/sixth_congestion.rst: the
+router keeps its 584 non-leaf clock nets on the clock layers, and
+TopMetal1 was the only vertical one. With Metal4 added and 50 congestion
+iterations, a scratch route of this placement has no overflow.
 
 To see the timing that the routes give, the stage was run again on a copy
 of the tree database with ``-allow_congestion`` (scratch, not committed).

@@ -57,6 +57,11 @@ at both corners. The frozen RTL placed at -0.860 ns on the same
 capacitance (runs/timing_correlation.rst). The tree's clock pin slew is 83 ps at the typical
 corner on the placement estimate. Global routing then stopped with 1,719
 overflow (1,638 of them on TopMetal1), so the run has not been routed.
+The router keeps its 584 non-leaf clock nets on the clock layers, and with
+the new grid's Metal5 straps TopMetal1 was the only vertical one. With
+Metal4 among the clock layers and 50 congestion iterations, a scratch
+global route of the same placement has no overflow (runs/sixth_congestion.rst),
+but the stage with its repairs has not been rerun.
 With congestion allowed and before any repair, the global routes give setup -4.397 ns (TNS -1,001 ns), led by the per-bit BIST compare's reduction at the state banks and other long unbuffered wires. Utilisation over the L is 54.80% after the tree, against
 52% for the fixed outline: the pipeline, the copies and the per-bit
 compare added about 111,000 um2 of cells.
@@ -104,7 +109,7 @@ CI and before the sign-off run.
 | Clock insertion delay | at most 3.0 ns | 2.89 ns, skew 0.81 ns over registers and SRAM clock pins, extracted with the slow corner's capacitance (2.76 ns and 0.76 ns on the nominal SPEF) | own script, run fourth-pass (runs/timing_correlation.rst) |
 | Clock slew at the typical corner | at most 150 ps | 301 ps on 13 sinks (run fourth-pass); 83 ps after the tree of run sixth-pass on the placement estimate | sign-off, run fourth-pass; own script, run sixth-pass |
 | Reset to SRAM and clock gate enable paths | 0 | -0.683 ns with the slow corner's capacitance (-0.152 ns on the nominal SPEF, -1.65 ns before the ECO); -0.128 ns after the tree with the per-unit copies (estimate) | own script, runs fourth-pass (runs/timing_correlation.rst) and sixth-pass |
-| Global route overflow | 0 | 0 in runs third-pass and fifth-pass; 1,719 in run sixth-pass (1,638 on TopMetal1) | global route, runs fifth-pass and sixth-pass |
+| Global route overflow | 0 | 0 in runs third-pass and fifth-pass; 1,719 in run sixth-pass (1,638 on TopMetal1); 0 on run sixth-pass's placement with this commit's clock layers, without the stage's repairs | global route, runs fifth-pass and sixth-pass; scratch route (runs/sixth_congestion.rst) |
 | Detailed route violations | 0 | 46 router markers after the ECO's second route and antenna loop; the sign-off routing check finds 8, all at the result pins (run fifth-pass, pins on tracks: 0 markers, routing check clean) | router and sign-off, runs fourth-pass and fifth-pass |
 | DRC on GDS | 0 | M2.b 16, all at the result pins (third-pass-final also had 74,697 minimum-area markers from ordered wires, now gone) | sign-off, run fourth-pass |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off, run fourth-pass |
