@@ -548,6 +548,18 @@ the macros on Metal5 and TopMetal1. TopMetal1 tracks are laid at 3.28 um,
 its width plus spacing, in place of the kit's 2.28 um pitch, which allows
 more wires than the spacing rule does.
 
+The clock tree runs from the ``clk`` pin on the west edge to a
+``sg13g2_buf_16`` root near the centroid of the sinks, with ``sg13g2_buf_2``
+to ``sg13g2_buf_8`` below it and leaf clusters of at most 8 sinks, the
+kit's fanout limit. A sink more than 120 um from its driver gets a buffer
+of its own beside it, so that clock pin slew stays under 150 ps at the
+typical corner. The trunk, from the pin through the root to the first
+buffer level, is routed at double width and spacing, and every net between
+tree buffers stays on the clock layers, Metal4 to TopMetal1. The plan had
+the trunk on Metal5 and TopMetal1 only, but with the grid's denser Metal5
+straps TopMetal1 could not carry the tree's vertical runs, so they take
+Metal4. Insertion delay must stay within 3.0 ns.
+
 Power grid
 ----------
 
