@@ -31,8 +31,8 @@ with their figures, and runs/signoff.csv holds the run's figures. Run
 fourth-pass stays the run of record until a later run is routed and signed
 off whole.
 
-Since that run, each miss has a change at its cause, and none of them has
-been routed yet:
+Since that run, most misses have a change at their cause, and none of
+these changes has been routed yet:
 
 - RTL, after the freeze and each with its reason: register stages in the
   interpolator and integrators with their own operand copies (f765d27, the
@@ -47,24 +47,29 @@ been routed yet:
   buffer on every switching port, kept through every repair; a buffer
   beside each far clock sink (runs/placement_by_unit.rst); a grid whose
   Metal1 rails join only the narrow straps, with denser Metal5
-  (runs/grid_em.rst); an ECO that routes only the nets it changed
+  (runs/grid_em.rst); Metal4 among the clock layers
+  (runs/sixth_congestion.rst); an ECO that routes only the nets it changed
   (runs/incremental_eco.rst).
 
 Run sixth-pass (runs/sixth_pass.rst) is the first run of all of these,
 from a clean clone at 8 threads. Placement repair ended at -0.249 ns
 (TNS -4.0 ns) and the clock tree at -0.555 ns (TNS -1.6 ns) with hold met
 at both corners. The frozen RTL placed at -0.860 ns on the same
-capacitance (runs/timing_correlation.rst). The tree's clock pin slew is 83 ps at the typical
-corner on the placement estimate. Global routing then stopped with 1,719
+capacitance (runs/timing_correlation.rst). The tree's clock pin slew is
+83 ps at the typical corner on the placement estimate. Global routing
+then stopped with 1,719
 overflow (1,638 of them on TopMetal1), so the run has not been routed.
 The router keeps its 584 non-leaf clock nets on the clock layers, and with
 the new grid's Metal5 straps TopMetal1 was the only vertical one. With
 Metal4 among the clock layers and 50 congestion iterations, a scratch
-global route of the same placement has no overflow (runs/sixth_congestion.rst),
-but the stage with its repairs has not been rerun.
-With congestion allowed and before any repair, the global routes give setup -4.397 ns (TNS -1,001 ns), led by the per-bit BIST compare's reduction at the state banks and other long unbuffered wires. Utilisation over the L is 54.80% after the tree, against
-52% for the fixed outline: the pipeline, the copies and the per-bit
-compare added about 111,000 um2 of cells.
+global route of the same placement has no overflow
+(runs/sixth_congestion.rst), but the stage with its repairs has not been
+rerun. With congestion allowed and before any repair, the global routes
+give setup -4.397 ns (TNS -1,001 ns), led by the per-bit BIST compare's
+reduction at the state banks and other long unbuffered wires.
+Utilisation over the L is 54.80% after the tree, against 52% for the
+fixed outline: the pipeline, the copies and the per-bit compare added
+about 111,000 um2 of cells.
 
 Run fifth-pass (runs/fifth_pass.rst) took the frozen RTL through the flow
 that repairs timing at global route and puts the pins on their tracks,
