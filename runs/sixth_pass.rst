@@ -108,7 +108,16 @@ state word mux through chains of ``buf_1``. These are wires that the
 electrical repair at global route buffers (it found 1,385 slew and 101
 capacitance violations and inserted 1,270 buffers). The first rerun stopped
 after that repair, because the incremental route that follows it had no
-``-allow_congestion`` (GRT-0232).
+``-allow_congestion`` (GRT-0232). The second, with the option on both
+incremental routes, gave after the electrical repair::
+
+       0* |  ...  |   -2.073 |     -298.1 |     -682.3 |   1860 | u_integ.power_high\[23\]$_DFF_P_/D
+
+Run fourth-pass's tree gave -2.038 ns at the same point on the same
+capacitance, so on these congested routes the stage keeps none of the
+placement's gain. The routes detour round 1,719 overflowed cells, and the
+integrators' products, whose cells spread over the north arm, lead. The
+timing repair that follows had not ended when this record was written.
 
 Not run
 -------

@@ -66,7 +66,9 @@ global route of the same placement has no overflow
 (runs/sixth_congestion.rst), but the stage with its repairs has not been
 rerun. With congestion allowed and before any repair, the global routes
 give setup -4.397 ns (TNS -1,001 ns), led by the per-bit BIST compare's
-reduction at the state banks and other long unbuffered wires.
+reduction at the state banks and other long unbuffered wires, and
+-2.073 ns after the stage's electrical repair (run fourth-pass's tree:
+-2.038 ns), with the integrators' products leading.
 Utilisation over the L is 54.80% after the tree, against 52% for the
 fixed outline: the pipeline, the copies and the per-bit compare added
 about 111,000 um2 of cells.
