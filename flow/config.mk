@@ -102,6 +102,9 @@ export STRAP_SRAM_WIDTH = 4.0
 export STRAP_SRAM_PITCH = 15.0
 export STRAP_SRAM_SPACING = 3.0
 export STRAP_SRAM_OFFSET = 3.0
+# Straps within this reach of the end of a channel between macros, no taller than the height, keep no rail stacks.
+export CHANNEL_END_REACH = 30
+export CHANNEL_HEIGHT = 250
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

@@ -65,36 +65,14 @@ pdngen -dont_add_pins
 # Remove the Metal1 to TopMetal1 stacks under the feeders and tap pairs. The rails beside a wide strap otherwise
 # carry current across from the narrow straps into it, and each stack's 14 um bars on Metal2 to Metal4 wall off
 # the routing over its rail. The rails there are fed from the narrow straps on either side.
-set wide {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getDX] >= [microns $feeder]} {
-        lappend wide [list $net [$box xMin] [$box xMax]]
-      }
-    }
-  }
-}
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-set removed 0
-foreach strap $wide {
-  lassign $strap net left right
+proc remove_rail_stacks {net left right keep} {
+  set block [ord::get_db_block]
+  set removed 0
   set pads {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box xMin] < $left || [$box xMax] > $right} continue
-      set over_macro 0
-      foreach macro $macros {
-        if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
-          set over_macro 1
-        }
-      }
-      if {$over_macro} continue
+      if {[$keep $box]} continue
       if {[$box isVia]} {
         set bottom [[expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}] getBottomLayer]
         if {[$bottom getName] in {Metal1 Metal2 Metal3 Metal4}} {
@@ -120,8 +98,86 @@ foreach strap $wide {
       }
     }
   }
+  return $removed
 }
-puts "removed $removed rail stack vias under [llength $wide] wide straps"
+
+proc top_straps {net wide} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {([$box getDX] >= [microns $::env(FEEDER_WIDTH)]) == $wide} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+
+proc over_macro {box} {
+  foreach macro $::macros {
+    if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] && [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+set wide 0
+foreach net {VDD VSS} {
+  foreach strap [top_straps $net 1] {
+    incr removed [remove_rail_stacks $net {*}$strap over_macro]
+    incr wide
+  }
+}
+puts "removed $removed rail stack vias under $wide wide straps"
+
+# NO RAIL STACKS AT THE CHANNEL ENDS
+# A channel between two macros carries its traffic past the macros' ends, and a narrow strap's stacks there take
+# a quarter of Metal3 and Metal5 over the strap. In run eighth-probe global routing overflowed by one or two wires
+# in exactly those places, beside the straps nearest the ends of the map rows' channel and of the channel between
+# the state SRAMs. The rails in an end zone are fed from the straps further in.
+set zones {}
+set reach [microns $::env(CHANNEL_END_REACH)]
+foreach below $macros {
+  foreach above $macros {
+    set gap [expr {[$above yMin] - [$below yMax]}]
+    if {$gap <= 0 || $gap > [microns $::env(CHANNEL_HEIGHT)]} continue
+    set left [expr {max([$below xMin], [$above xMin])}]
+    set right [expr {min([$below xMax], [$above xMax])}]
+    if {$right - $left < 2 * $reach} continue
+    lappend zones [list $left [$below yMax] [expr {$left + $reach}] [$above yMin]]
+    lappend zones [list [expr {$right - $reach}] [$below yMax] $right [$above yMin]]
+  }
+}
+
+proc outside_zones {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach zone $::zones {
+    lassign $zone left bottom right top
+    if {$left <= $x && $x <= $right && $bottom <= $y && $y <= $top} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set removed 0
+foreach net {VDD VSS} {
+  foreach strap [top_straps $net 0] {
+    incr removed [remove_rail_stacks $net {*}$strap outside_zones]
+  }
+}
+puts "removed $removed rail stack vias in [llength $zones] channel end zones"
 
 # TAPS
 # The chip's TopMetal2 rails drop onto five pads of TopMetal1 a rail: three on the west feeder and one on each
