@@ -207,7 +207,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 # down), ring and BIST band. Both state banks sit high in the arm, so nothing blocks the neck but P.
 set north_free [expr {$core_y1 - $notch_y - 3 * $macro_height - $channel}]
 set state1_row [expr {$core_y1 - $macro_height - $north_free * 0.12}]
-set state0_row [expr {$state1_row - $macro_height - $north_free * 0.12}]
+set state0_row [expr {$state1_row - $macro_height - $::env(STATE_CHANNEL)}]
 put_macro [find_macro {u_exponent\M}] $margin_west [expr {$notch_y + $channel}] MX
 put_macro [find_macro {u_state0\M}] $margin_west $state0_row R0
 put_macro [find_macro {u_state1\M}] $margin_west $state1_row R0
