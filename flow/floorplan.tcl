@@ -227,6 +227,16 @@ foreach inst $placed {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 
+# STATE CHANNEL
+# The channel between the state banks opens only to the east. At full density the integrators' cells filled
+# it, and their nets ran along it and overflowed global routing at its mouth, so the channel takes cells at a
+# lower density.
+set state0 [[find_macro {u_state0\M}] getBBox]
+set state1 [[find_macro {u_state1\M}] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+create_blockage -region [list [expr {[$state0 xMin] / double($dbu)}] [expr {[$state0 yMax] / double($dbu)}] \
+  [expr {[$state1 xMax] / double($dbu)}] [expr {[$state1 yMin] / double($dbu)}]] -max_density $::env(STATE_CHANNEL_DENSITY)
+
 # SUMMARY
 proc master_area {name} {
   set master [[ord::get_db] findMaster $name]
