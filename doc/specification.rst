@@ -541,18 +541,22 @@ Floorplan
 
 The outline is an L: the bounding box less its north-east quarter, which the
 host-interface block fills. The map banks stand in two rows of four across the
-south arm, pins facing a channel that holds the interpolator. The compressor
-banks are on the west half and the turbine banks on the east. SC and the
-flow-function tables sit above them with the solve stages, SC in the west
-column and the tables in the two east columns, so the column under the neck
-of the L stays open for the nets between the arms.
+south arm, pins facing a channel that holds the interpolator. The channel is
+250 um tall, because about 760 wires pass each inner end of a row there. The
+compressor banks are on the west half and the turbine banks on the east. SC
+and the flow-function tables sit above them with the solve stages, SC in the
+west column and the tables in the two east columns, so the column under the
+neck of the L stays open for the nets between the arms.
 
 Both state banks stand at the top of the north arm with their pins down. S0
 faces the sequencer and the integrators below it, and S1 faces a channel
-between the banks that opens toward the notch. P stands at the foot of the
-arm on the west with its pins up, and the ring and BIST sit in a band at the
-north edge. With S0 at the foot of the arm, as first planned, global routing
-overflowed at the neck.
+between the banks that opens toward the notch. That channel is 130 um tall and
+takes cells at 30% density at most. At full density the integrators' logic
+filled it, and its wires overflowed the channel's mouth, so only S1's own
+registers and the wires that pass are meant to stay there. P stands at the
+foot of the arm on the west with its pins up, and the ring and BIST sit in a
+band at the north edge. With S0 at the foot of the arm, as first planned,
+global routing overflowed at the neck.
 
 Macros keep orientation N or FS, since their pins sit on Metal2 at the bottom
 edge. Actuator and map-load pins sit on the notch edges near the inner
@@ -592,7 +596,10 @@ electromigration near a tap binds before drop does.
 The rails join the narrow TopMetal1 straps only, and never the feeders or
 the tap pairs, so that they carry no current across into a wide strap.
 Metal5, with a strap of each net every four rows, carries the current
-across to the wide straps.
+across to the wide straps. Within 30 um of either end of a channel between
+two macros the rails have no stacks either. A stack's pads take two or three
+of every nine Metal3 and Metal5 tracks, and the channels' wires are densest
+where they pass the macros' ends.
 
 Budgets
 -------

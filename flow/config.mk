@@ -61,6 +61,10 @@ export DIE_HEIGHT = 2336.04
 export L_UTILIZATION = 52
 export MACRO_CHANNEL = 40
 export UNIT_CHANNEL = 100
+# The map rows' channel carries about 760 wires past each inner end of a row in run eighth-probe, and the channel
+# between the state banks about 500 past its east end. Both overflowed global routing at their former heights of
+# 200 and 88 um. The state channel also takes cells at a lower density (percent), so that the integrators' logic
+# goes below S0 instead of filling the channel.
 export INTERP_CHANNEL = 250
 export STATE_CHANNEL = 130
 export STATE_CHANNEL_DENSITY = 30
@@ -104,7 +108,7 @@ export STRAP_SRAM_WIDTH = 4.0
 export STRAP_SRAM_PITCH = 15.0
 export STRAP_SRAM_SPACING = 3.0
 export STRAP_SRAM_OFFSET = 3.0
-# Straps within this reach of the end of a channel between macros, no taller than the height, keep no rail stacks.
+# Straps within this reach (um) of the end of a channel between macros, at most this tall, keep no rail stacks.
 export CHANNEL_END_REACH = 30
 export CHANNEL_HEIGHT = 250
 

@@ -228,9 +228,9 @@ foreach inst $placed {
 }
 
 # STATE CHANNEL
-# The channel between the state banks opens only to the east. At full density the integrators' cells filled
-# it, and their nets ran along it and overflowed global routing at its mouth, so the channel takes cells at a
-# lower density.
+# The channel between the state banks opens only to the east. At the full density the integrators' cells filled
+# it, and their nets ran along it and overflowed global routing at its mouth. A partial blockage keeps the
+# channel for S1's own registers and the wires that pass.
 set state0 [[find_macro {u_state0\M}] getBBox]
 set state1 [[find_macro {u_state1\M}] getBBox]
 set dbu [$block getDbUnitsPerMicron]

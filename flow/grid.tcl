@@ -142,9 +142,9 @@ puts "removed $removed rail stack vias under $wide wide straps"
 
 # NO RAIL STACKS AT THE CHANNEL ENDS
 # A channel between two macros carries its traffic past the macros' ends, and a narrow strap's stacks there take
-# a quarter of Metal3 and Metal5 over the strap. In run eighth-probe global routing overflowed by one or two wires
-# in exactly those places, beside the straps nearest the ends of the map rows' channel and of the channel between
-# the state SRAMs. The rails in an end zone are fed from the straps further in.
+# two or three of the nine Metal3 and Metal5 tracks of each row pair. In run eighth-probe global routing overflowed
+# by one or two wires under the straps nearest the inner ends of the map rows. The rails in an end zone are fed
+# from the straps further in.
 set zones {}
 set reach [microns $::env(CHANNEL_END_REACH)]
 foreach below $macros {
