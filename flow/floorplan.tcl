@@ -207,7 +207,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 # down), ring and BIST band. Both state banks sit high in the arm, so nothing blocks the neck but P.
 set north_free [expr {$core_y1 - $notch_y - 3 * $macro_height - $channel}]
 set state1_row [expr {$core_y1 - $macro_height - $north_free * 0.12}]
-set state0_row [expr {$state1_row - $macro_height - $north_free * 0.12}]
+set state0_row [expr {$state1_row - $macro_height - $::env(STATE_CHANNEL)}]
 put_macro [find_macro {u_exponent\M}] $margin_west [expr {$notch_y + $channel}] MX
 put_macro [find_macro {u_state0\M}] $margin_west $state0_row R0
 put_macro [find_macro {u_state1\M}] $margin_west $state1_row R0
@@ -226,6 +226,16 @@ foreach inst $placed {
   set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+
+# STATE CHANNEL
+# The channel between the state banks opens only to the east. At the full density the integrators' cells filled
+# it, and their nets ran along it and overflowed global routing at its mouth. A partial blockage keeps the
+# channel for S1's own registers and the wires that pass.
+set state0 [[find_macro {u_state0\M}] getBBox]
+set state1 [[find_macro {u_state1\M}] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+create_blockage -region [list [expr {[$state0 xMin] / double($dbu)}] [expr {[$state0 yMax] / double($dbu)}] \
+  [expr {[$state1 xMax] / double($dbu)}] [expr {[$state1 yMin] / double($dbu)}]] -max_density $::env(STATE_CHANNEL_DENSITY)
 
 # SUMMARY
 proc master_area {name} {
