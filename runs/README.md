@@ -35,3 +35,9 @@
 | [density-075](seventh_pass.rst) | run seventh-pass's grid database, PLACE_DENSITY = 0.75 (scratch, 3 threads) | global route stopped on GRT-0116 | -0.426 after placement repair, -0.593 after the tree | -8.8, -21.3 | +0.169 after the tree (fast +0.049) | 36 | not routed | not measured | not measured |
 | [eighth-probe](seventh_pass.rst) | 97317dc (clean clone, 3 threads) | global route stopped on GRT-0116 | +0.008 after placement repair, -0.089 after the tree | 0, -0.2 | +0.210 after the tree (fast +0.050) | 27 | not routed | not measured | not measured |
 | [seventh-eco-chains](seventh_pass.rst) | as run seventh-pass's ECO with electrical repair, rebuffering kept and chained rebuffers removed (scratch, 4 threads) | ECO stopped on GRT-0013 in remove_buffers | -1.384 estimate before the removal | -84.0 | - | - | not routed | not measured | not measured |
+| [eighth-probe-grt](channel_congestion.rst) | run eighth-probe's shift hold database, the stage's first global route with -allow_congestion (scratch, 5 threads) | global route only | not timed | - | - | 27 (Metal5 22) at the straps by the map rows' inner ends | not routed | as eighth-probe | not measured |
+| [chanend](channel_congestion.rst) | dc4c9d2, rail stacks left out at channel ends (worktree build, 8 threads) | global route stopped on GRT-0116 | -0.619 after the tree | -2.3 | +0.186 after the tree (fast +0.051) | 37 | not routed | not measured | not measured |
+| [chan250](channel_congestion.rst) | as chanend with a 250 um map channel (worktree build, 4 threads) | global route stopped on GRT-0116 | -0.454 after the tree | -0.6 | +0.213 after the tree (fast +0.050) | 182, at the state channel's mouth | not routed | not measured | not measured |
+| [chan3](channel_congestion.rst) | 31314ff, as chan250 with a 130 um state channel (worktree build, 4 threads) | tree; scratch global route | -0.125 after the tree | -0.1 | +0.180 after the tree (fast +0.050) | 60 (45 with Metal3 at 0.2) | not routed | not measured | not measured |
+| [chan5](channel_congestion.rst) | as chan3 with a 160 um state channel (worktree build, 4 threads) | tree; scratch global route | -0.133 after the tree | -0.2 | +0.141 after the tree (fast +0.050) | 54 | not routed | not measured | not measured |
+| [chan6](channel_congestion.rst) | a05ede4, as chan3 with the state channel at 30% density (worktree build, 4 threads) | global route with repairs | -0.530 after the tree | -1.3 | +0.197 after the tree (fast +0.050) | 0, wire 8.74 m | not routed | not measured | not measured |
