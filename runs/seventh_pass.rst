@@ -222,6 +222,25 @@ again before the removal, since the routed block's nets never entered the
 router's structures in this session. That replay has no result, and the
 reset bound is left to a fix in the reset tree itself.
 
+A fourth replay ran both ECO stages from run seventh-pass's routed
+database and SPEF, with commit 7f493bb's scripts and one change to the
+shift stage: it repairs slew and load with the case constants on
+``scan_en`` and ``test_mode`` lifted, before its hold repair (4 threads,
+shift 160 s, func 2,295 s). That repair found 23 slew, 28 fanout and 55
+capacitance violations and inserted 50 buffers. After the final stage the
+sign-off's slack, electrical and clocks checks gave::
+
+    setup/func/slow     -1.630 ns (TNS -97.5), u_solve[0].u_stage.first_y[7] to first_product[31]
+    recovery/func/slow  -0.524 ns, u_seq_reset.copy to u_seq.status_capped[15] (62 endpoints)
+    slew                5 pins, worst u_state1.sram/A_DIN[43] 0.650 ns against 0.595 ns
+    capacitance         16 pins, worst fanout53939/X 329.7 fF, u_state0.sram/A_DOUT[60] 81.8 fF
+    hold, fast          +0.043 ns; clocks pass
+
+The scan enable's and the clock gates' SCE leaves are gone from the slew
+list, which now holds only SRAM data inputs within 0.06 ns of their limit.
+The capacitance list is two pins longer than in the replay without
+rebuffering. Both lists still fail at sign-off.
+
 Placement density 0.75
 ----------------------
 

@@ -35,3 +35,4 @@
 | [density-075](seventh_pass.rst) | run seventh-pass's grid database, PLACE_DENSITY = 0.75 (scratch, 3 threads) | global route stopped on GRT-0116 | -0.426 after placement repair, -0.593 after the tree | -8.8, -21.3 | +0.169 after the tree (fast +0.049) | 36 | not routed | not measured | not measured |
 | [eighth-probe](seventh_pass.rst) | 97317dc (clean clone, 3 threads) | global route stopped on GRT-0116 | +0.008 after placement repair, -0.089 after the tree | 0, -0.2 | +0.210 after the tree (fast +0.050) | 27 | not routed | not measured | not measured |
 | [seventh-eco-chains](seventh_pass.rst) | as run seventh-pass's ECO with electrical repair, rebuffering kept and chained rebuffers removed (scratch, 4 threads) | ECO stopped on GRT-0013 in remove_buffers | -1.384 estimate before the removal | -84.0 | - | - | not routed | not measured | not measured |
+| [seventh-eco-scan](seventh_pass.rst) | run seventh-pass's routed database, both ECO stages of 7f493bb with the shift stage's repair of the scan enable and test mode loads (scratch, 4 threads) | ECO, final database; sign-off slack, electrical, clocks | -1.630 final (sign-off); reset bound -0.524 | -97.5 | fast +0.043 | - | 0 router markers | not measured | not measured |
