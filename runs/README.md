@@ -41,3 +41,4 @@
 | [chan3](channel_congestion.rst) | 31314ff, as chan250 with a 130 um state channel (worktree build, 4 threads) | tree; scratch global route | -0.125 after the tree | -0.1 | +0.180 after the tree (fast +0.050) | 60 (45 with Metal3 at 0.2) | not routed | not measured | not measured |
 | [chan5](channel_congestion.rst) | as chan3 with a 160 um state channel (worktree build, 4 threads) | tree; scratch global route | -0.133 after the tree | -0.2 | +0.141 after the tree (fast +0.050) | 54 | not routed | not measured | not measured |
 | [chan6](channel_congestion.rst) | a05ede4, as chan3 with the state channel at 30% density (worktree build, 4 threads) | global route with repairs | -0.530 after the tree | -1.3 | +0.197 after the tree (fast +0.050) | 0, wire 8.74 m | not routed | not measured | not measured |
+| [seventh-eco-scan](seventh_pass.rst) | run seventh-pass's routed database, both ECO stages of 7f493bb with the shift stage's repair of the scan enable and test mode loads (scratch, 4 threads) | ECO, final database; sign-off slack, electrical, clocks | -1.630 final (sign-off); reset bound -0.524 | -97.5 | fast +0.043 | - | 0 router markers | not measured | not measured |
