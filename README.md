@@ -40,29 +40,33 @@ The clocks check failed only because its pending row from run sixth-pass
 no longer matched a miss, and that row is gone. runs/signoff.csv holds the
 run's figures.
 
-Since that run, three changes are in the design, each judged on a later
-probe and none yet in a routed run of record:
+Since that run, these changes are in the design:
 
 - the solve stages' shared multiplier ends in carry-save registers, with
-  the final add in the next cycle (f406681; runs/carry_save.rst). After
-  the tree, setup went from -0.895 ns to -0.106 ns on the placement
-  estimate, and the exhaustive product check passes for all 2^32 pairs;
+  the final add in the next cycle (f406681; runs/carry_save.rst), and the
+  exhaustive product check passes for all 2^32 pairs;
 - the result FIFO's entries are written at every completion, so their
-  enables no longer hang on `res_ready` (b17ea03), which 484 of the 1,332
-  failing endpoints at global route in run seventh-pass did;
+  enables no longer hang on `res_ready` (b17ea03);
 - the ECO repairs slew and load on the extracted wires and no longer
-  rebuffers (e52a9a6). Replayed on run seventh-pass's shift database, the
-  final setup was -1.625 ns against -1.866 ns, and the sign-off's slew and
-  capacitance violators went from 23 and 19 pins to 14 and 14, but the
-  reset bound went from -0.281 to -0.578 ns, since the rebuffering had
-  also buffered the sequencer's reset tree.
+  rebuffers (e52a9a6);
+- the map rows' channel is 250 um tall and the channel between the state
+  banks 130 um with a 30% placement blockage, and the rail stacks within
+  30 um of a channel's ends are left out (6c5aad6;
+  runs/channel_congestion.rst). With the carry-save netlist the old
+  channels overflowed global routing (27 in run eighth-probe);
+- after run eighth-pass started, the ECO's shift stage repairs the scan
+  enable and test mode trees with their case constants lifted (9a9dc1e).
+  Replayed on run seventh-pass's routed database, sign-off's slew list fell
+  from 14 to 5 pins.
 
-A probe of the first two changes together (run eighth-probe, 3 threads)
-met setup at placement repair (+0.008 ns) and reached -0.089 ns after the
-tree, but its global route ended with 27 overflow on Metal5 in the
-channels beside the south arm's SRAM columns (x near 700 and 1,605 um),
-where the SRAM straps and the core straps meet. That congestion is the
-next item of work, with the grid's hot spots at the west taps.
+Run eighth-pass (runs/eighth_pass.rst) is `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` from a clean clone of 6c5aad6. Global routing had
+no overflow and detailed routing no marker, but the routed setup is
+-2.403 ns (TNS -70.0 ns) on S1's read into the sequencer's state word,
+whose registers the state channel's blockage kept away from S1's pins. The
+ECO's estimate was -1.429 ns. The run stopped in the ECO's antenna repair
+when the working session ended, so it has no final database or sign-off,
+and run seventh-pass stays the run of record.
 
 RTL freeze was declared at commit 8fe54dd, and every later RTL change
 carries a reason from a report, a review or a failing test. Synthesis of
@@ -86,15 +90,15 @@ runs/booth.rst). The outline is fixed at 2341.44 x 2336.04 um
 | Coverage, lines and branches | 90% each | 99.5% and 98.7% | coverage, run seventh-pass |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 65,664 (66,281 with the carry-save product) | synthesis of 81e0d72, run seventh-pass; f406681 (runs/carry_save.rst) |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -1.866 ns, TNS -129.1 ns (280 endpoints); -0.089 ns after the tree with the carry-save product and the FIFO change (estimate, run eighth-probe) | sign-off, run seventh-pass; flow report, run eighth-probe |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -1.866 ns, TNS -129.1 ns (280 endpoints) (run seventh-pass); routed -2.403 ns, TNS -70.0 ns, before the ECO, on S1's read (run eighth-pass, flow report, not sign-off) | sign-off, run seventh-pass; flow report, run eighth-pass |
 | Hold, both corners, both modes | 0 | met (+0.045 ns at the fast corner) | sign-off, run seventh-pass |
 | Reset bound (2.5 ns) | 0 | -0.281 ns, 47 endpoints | sign-off, run seventh-pass |
 | Clock insertion delay | at most 3.0 ns | 3.201 ns on 88 register sinks, skew 1.001 ns, on the final SPEF at the slow corner | own script, run seventh-pass |
 | Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off, run seventh-pass |
 | Reset to SRAM and clock gate enable paths | 0 | -0.645 ns into u_state1's BIST enable | own script, run seventh-pass |
 | Slew, capacitance and fanout | within each limit | slew 23 pins over, capacitance 19 | sign-off, run seventh-pass |
-| Global route overflow | 0 | 0 (run seventh-pass); 27 with the carry-save product (run eighth-probe) | global route |
-| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets; routing check clean | router and sign-off, run seventh-pass |
+| Global route overflow | 0 | 0 (run seventh-pass); 27 with the carry-save product in the old channels (run eighth-probe); 0 with the new channels, 8.74 m of wire (run eighth-pass, 6c5aad6) | global route |
+| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets; routing check clean (run seventh-pass); 0 markers, 0 antenna and 0 open nets before the ECO (run eighth-pass) | router and sign-off, run seventh-pass; router, run eighth-pass |
 | DRC on GDS | 0, no waiver | 0 | sign-off, run seventh-pass |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off, run seventh-pass |
 | Static IR drop at 1.25 x peak | at most 2% | VDD 1.44%, VSS 1.48% (198.8 mW at peak) | own script on the sign-off run's files, run seventh-pass |

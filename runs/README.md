@@ -42,3 +42,5 @@
 | [chan5](channel_congestion.rst) | as chan3 with a 160 um state channel (worktree build, 4 threads) | tree; scratch global route | -0.133 after the tree | -0.2 | +0.141 after the tree (fast +0.050) | 54 | not routed | not measured | not measured |
 | [chan6](channel_congestion.rst) | a05ede4, as chan3 with the state channel at 30% density (worktree build, 4 threads) | global route with repairs | -0.530 after the tree | -1.3 | +0.197 after the tree (fast +0.050) | 0, wire 8.74 m | not routed | not measured | not measured |
 | [seventh-eco-scan](seventh_pass.rst) | run seventh-pass's routed database, both ECO stages of 7f493bb with the shift stage's repair of the scan enable and test mode loads (scratch, 4 threads) | ECO, final database; sign-off slack, electrical, clocks | -1.630 final (sign-off); reset bound -0.524 | -97.5 | fast +0.043 | - | 0 router markers | not measured | not measured |
+| [eighth-pass](eighth_pass.rst) | 6c5aad6 (clean clone, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | ECO route, stopped in its antenna repair at the end of the working session | -0.378 after placement repair, -0.530 after the tree, -1.471 at global route, -2.403 routed, -1.429 ECO estimate | -4.6, -1.3, -52.2, -70.0, -47.7 | +0.197 after the tree (fast +0.050); routed func +0.129 (fast +0.030) | 0, wire 8.74 m | 0 router markers before the ECO | 1,010,731 synthesised | not measured |
+| [chan7](eighth_pass.rst) | main after 9a9dc1e with a 40 um band along S1's pins outside the state channel's blockage (worktree build, 3 threads) | global route stopped on GRT-0116 | -1.332 after the tree | -16.0 | +0.225 after the tree (fast +0.051) | 4,733 over and beside the state banks | not routed | not measured | not measured |
