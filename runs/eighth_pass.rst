@@ -98,8 +98,9 @@ ECO repaired estimate              -1.384 ns               -1.429 ns (TNS -47.7)
 Final setup (sign-off)             -1.866 ns (TNS -129.1)  not reached
 =================================  ======================  ======================
 
-The ECO's route was in its antenna repair (34 nets after the first pass)
-when the working session ended, and the run stopped there. It has no final
+The ECO's first route found 34 antenna nets. Its repair inserted 54
+diodes, and the route that followed still had 39 violations in its 19th
+iteration when the working session ended, and the run stopped there. It has no final
 database, GDS, views or sign-off, and none of the own checks ran on it.
 
 What follows
