@@ -60,7 +60,7 @@ grid: scan
 	  --output $(FLOW_BUILD)/2_4_grid.odb -- $(OPENROAD) flow/grid.tcl
 
 global_place: grid
-	@$(STAGE) 3_1_global_place --section flow/config.mk:PLACEMENT --input $(FLOW_BUILD)/2_4_grid.odb flow/global_place.tcl flow/stitch.tcl flow/units.tcl $(COMMON) \
+	@$(STAGE) 3_1_global_place --section flow/config.mk:PLACEMENT --input $(FLOW_BUILD)/2_4_grid.odb flow/global_place.tcl flow/stitch.tcl flow/units.tcl flow/pin_registers.tcl $(COMMON) \
 	  --output $(FLOW_BUILD)/3_1_global_place.odb -- $(OPENROAD) flow/global_place.tcl
 
 detail_place: global_place

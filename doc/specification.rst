@@ -548,14 +548,18 @@ and the flow-function tables sit above them with the solve stages, SC in the
 west column and the tables in the two east columns, so the column under the
 neck of the L stays open for the nets between the arms.
 
-Both state banks stand at the top of the north arm with their pins down. S0
-faces the sequencer and the integrators below it, and S1 faces a channel
-between the banks that opens toward the notch. That channel is 130 um tall and
-takes cells at 30% density at most. At full density the integrators' logic
-filled it, and its wires overflowed the channel's mouth, so only S1's own
-registers and the wires that pass are meant to stay there. P stands at the
-foot of the arm on the west with its pins up, and the ring and BIST sit in a
-band at the north edge. With S0 at the foot of the arm, as first planned,
+Both state banks stand at the top of the north arm, S0 with its pins up and
+S1 with its pins down, so both face a channel between the banks that opens
+toward the notch. The state word register and each bank's BIST compare
+registers are fixed at the banks' data pins during global placement, because
+the placer otherwise pulls them toward their many loads and the SRAM's
+clock-to-output leaves no time for the wire. The channel is 130 um tall and
+global placement keeps it at 30% density at most. At full density the
+integrators' logic filled it, and its wires overflowed the channel's mouth.
+The detailed placer would treat that partial blockage as a full one and empty
+the channel, so the blockage is removed after global placement. P stands at
+the foot of the arm on the west with its pins up, and the ring and BIST sit in
+a band at the north edge. With S0 at the foot of the arm, as first planned,
 global routing overflowed at the neck.
 
 Macros keep orientation N or FS, since their pins sit on Metal2 at the bottom

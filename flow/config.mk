@@ -119,6 +119,8 @@ export OR_SEED = 42
 # Units that start global placement in their boxes beside their macros (interp mapidx solve north result). The seeded
 # start changed setup after repair by +0.8 ns and -0.9 ns from two grid databases, and the units left their boxes.
 export UNIT_REGIONS =
+# Macros whose read registers are fixed at their data pins during global placement.
+export PIN_REGISTER_MACROS = u_state0 u_state1
 
 # REPAIR
 export TIE_SEPARATION = 10

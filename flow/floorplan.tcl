@@ -203,13 +203,13 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   put_macro [find_macro "u_flow\\W*$stage\\M"] [column [expr {3 - $stage}]] $table_row R0
 }
 
-# North arm, bottom to top: P at the west (pins up), integrator region, S0 (pins down), S1 channel, S1 (pins
+# North arm, bottom to top: P at the west (pins up), integrator region, S0 (pins up), state channel, S1 (pins
 # down), ring and BIST band. Both state banks sit high in the arm, so nothing blocks the neck but P.
 set north_free [expr {$core_y1 - $notch_y - 3 * $macro_height - $channel}]
 set state1_row [expr {$core_y1 - $macro_height - $north_free * 0.12}]
 set state0_row [expr {$state1_row - $macro_height - $::env(STATE_CHANNEL)}]
 put_macro [find_macro {u_exponent\M}] $margin_west [expr {$notch_y + $channel}] MX
-put_macro [find_macro {u_state0\M}] $margin_west $state0_row R0
+put_macro [find_macro {u_state0\M}] $margin_west $state0_row MX
 put_macro [find_macro {u_state1\M}] $margin_west $state1_row R0
 
 if {[llength $placed] != [llength $macros]} {
@@ -230,7 +230,7 @@ foreach inst $placed {
 # STATE CHANNEL
 # The channel between the state banks opens only to the east. At the full density the integrators' cells filled
 # it, and their nets ran along it and overflowed global routing at its mouth. A partial blockage keeps the
-# channel for S1's own registers and the wires that pass.
+# channel for the banks' own registers and the wires that pass. Global placement removes it when done.
 set state0 [[find_macro {u_state0\M}] getBBox]
 set state1 [[find_macro {u_state1\M}] getBBox]
 set dbu [$block getDbUnitsPerMicron]

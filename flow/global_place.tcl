@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/stitch.tcl
 source $::env(FLOW_DIR)/units.tcl
+source $::env(FLOW_DIR)/pin_registers.tcl
 load_stage $build/2_4_grid.odb
 
 # INITIAL PLACEMENT
@@ -18,6 +19,7 @@ if {[dict size $regions]} {
   seed_units $block $regions
   set start -skip_initial_place
 }
+set pin_registers [place_pin_registers $block $::env(PIN_REGISTER_MACROS) $::env(MACRO_HALO) $::env(CELL_PAD)]
 stitch_chains
 read_constraints
 require_constrained
@@ -26,6 +28,18 @@ require_connected_supplies
 # GLOBAL PLACEMENT
 global_placement {*}$start -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
+foreach inst $pin_registers {
+  $inst setPlacementStatus PLACED
+}
+
+# PARTIAL BLOCKAGES
+# The detailed placer treats a partial blockage as a full one and would empty the state channel, so the
+# blockages go once global placement has spread the cells at their densities.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 require_connected_supplies
 save_stage 3_1_global_place
