@@ -44,3 +44,6 @@
 | [seventh-eco-scan](seventh_pass.rst) | run seventh-pass's routed database, both ECO stages of 7f493bb with the shift stage's repair of the scan enable and test mode loads (scratch, 4 threads) | ECO, final database; sign-off slack, electrical, clocks | -1.630 final (sign-off); reset bound -0.524 | -97.5 | fast +0.043 | - | 0 router markers | not measured | not measured |
 | [eighth-pass](eighth_pass.rst) | 6c5aad6 (clean clone, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | ECO route, stopped in its antenna repair at the end of the working session | -0.378 after placement repair, -0.530 after the tree, -1.471 at global route, -2.403 routed, -1.429 ECO estimate | -4.6, -1.3, -52.2, -70.0, -47.7 | +0.197 after the tree (fast +0.050); routed func +0.129 (fast +0.030) | 0, wire 8.74 m | 0 router markers before the ECO | 1,010,731 synthesised | not measured |
 | [chan7](eighth_pass.rst) | main after 9a9dc1e with a 40 um band along S1's pins outside the state channel's blockage (worktree build, 3 threads) | global route stopped on GRT-0116 | -1.332 after the tree | -16.0 | +0.225 after the tree (fast +0.051) | 4,733 over and beside the state banks | not routed | not measured | not measured |
+| [state-flip](state_channel.rst) | 9d060e5 with S0 pins up (worktree build, 4 threads) | tree | -0.312 after placement repair, -0.587 after the tree | -0.8, -3.0 | +0.145 after the tree (fast +0.050) | not routed | not routed | not measured | not measured |
+| [state-pins](state_channel.rst) | as state-flip with the state banks' read registers fixed at their pins in global placement (worktree build, 4 threads) | timing repair | -0.435 after placement repair | -5.3 | not run | not routed | not routed | not measured | not measured |
+| [state-channel](state_channel.rst) | d0593d8, as state-pins with the channel's partial blockage removed after global placement (worktree build, 4 threads) | global route with repairs | -0.131 after placement repair, -0.209 after the tree, -1.120 at global route | -0.1, -0.5, -27.6 | +0.068 after the tree (fast +0.051), +0.155 at global route (fast +0.032) | 0, wire 8.76 m | not routed | not measured | not measured |
