@@ -71,8 +71,8 @@ proc report_clock_arrival {stage} {
 
 # Setup repair can string long chains of rebuffer cells onto a path that it then fails to fix. The chained cells are
 # removed by name, since remove_buffers without names strips every buffer, and the paths are repaired again by
-# sizing and pin swaps alone.
-proc remove_rebuffer_chains {} {
+# sizing and pin swaps alone, on the parasitics of the stage.
+proc remove_rebuffer_chains {{parasitics -placement}} {
   set chained {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
@@ -88,7 +88,7 @@ proc remove_rebuffer_chains {} {
   puts "rebuffer cells in chains: [llength $chained]"
   if {[llength $chained]} {
     remove_buffers {*}$chained
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" \
       -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
   }
