@@ -5,6 +5,15 @@ open_eco_stage 5_3_eco_shift.odb 5_3_eco
 set block [ord::get_db_block]
 set reports $build/reports
 
+# ESTIMATES
+# Incremental global routing of the nets that the repair changed aborted on a heap underflow in the router's 3D
+# maze (GRT-0183) in the middle of this repair in run eighth-rerun. The changed nets therefore take placement
+# estimates while the repair runs, and the global router sees them once, after legalisation.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_3_eco_$corner.spef
+}
+
 # Nets that the shift hold repair changed have lost their wires, and their extracted parasitics no longer match
 # their pins, so they are estimated again.
 foreach net [$block getNets] {
@@ -36,8 +45,16 @@ repair_electrical -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MA
 legalise_repaired $cells
 set changed [unroute_changed_nets $nets]
 # Incremental global routing overflows where the repaired nets cross crowded gcells. The overflow is reported and
-# accepted, and the detailed router takes those nets round it.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
+# accepted, and the detailed router takes those nets round it. Where the incremental route aborts on the 3D maze's
+# heap underflow (GRT-0183), the whole block is routed globally again, and only the nets without a wire use it.
+if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt} \
+  message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts "eco: incremental global route aborted ($message), routing the whole block"
+  global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
+}
 report_stage_timing 5_3_eco_repaired
 
 set unrouted 0
