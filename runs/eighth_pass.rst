@@ -113,3 +113,28 @@ What follows
 - The release run (whole sign-off with --record, then the release run of the
   command) starts at the beginning of a working session, since the flow takes
   about 3 h at 12 threads and the sign-off another hour.
+
+Run eighth-rerun
+----------------
+
+Run eighth-rerun repeated the run from a clean clone of 9d060e5 (the same
+flow with the ECO's scan enable repair), ``make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record``. Every stage through detailed routing gave run
+eighth-pass's figures again (global route -1.471 ns, detailed route 3,447 s).
+The ECO's shift stage repaired shift hold to +0.130 / +0.051 ns (slow /
+fast). The func stage then stopped inside its second electrical repair::
+
+    [ERROR GRT-0183] Net u_seq.state1_read_data\[29\]: heap underflow during 3D maze routing.
+    Error: eco.tcl, 33 GRT-0183
+
+The repair estimates the nets that it changes from global routes, so the
+router reroutes them incrementally while the repair runs, and its 3D maze
+aborted on one of them. The stage repeated the error at 4 threads on a copy
+of the run's shift database. With placement estimates for the changed nets
+the repair passed, but the incremental route after legalisation then aborted
+the same way on another net (``_014381_``). The ECO (d097f38) now takes
+placement estimates while it repairs, and where the incremental route aborts
+it routes the whole block globally again, whose guides only the nets without
+a wire use. On the same copy it then reached detailed routing, with 673 nets
+changed, 2,148 to route and a setup estimate of -1.799 ns. The run was not
+continued, because its floorplan was already replaced (runs/state_channel.rst).

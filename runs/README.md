@@ -47,3 +47,4 @@
 | [state-flip](state_channel.rst) | 9d060e5 with S0 pins up (worktree build, 4 threads) | tree | -0.312 after placement repair, -0.587 after the tree | -0.8, -3.0 | +0.145 after the tree (fast +0.050) | not routed | not routed | not measured | not measured |
 | [state-pins](state_channel.rst) | as state-flip with the state banks' read registers fixed at their pins in global placement (worktree build, 4 threads) | timing repair | -0.435 after placement repair | -5.3 | not run | not routed | not routed | not measured | not measured |
 | [state-channel](state_channel.rst) | d0593d8, as state-pins with the channel's partial blockage removed after global placement (worktree build, 4 threads) | global route with repairs | -0.131 after placement repair, -0.209 after the tree, -1.120 at global route | -0.1, -0.5, -27.6 | +0.068 after the tree (fast +0.051), +0.155 at global route (fast +0.032) | 0, wire 8.76 m | not routed | not measured | not measured |
+| [eighth-rerun](eighth_pass.rst) | 9d060e5 (clean clone, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | ECO stopped on GRT-0183 in its electrical repair | as eighth-pass through detailed routing; ECO estimate -1.799 on a copy with the fix of d097f38 | as eighth-pass | shift +0.130 (fast +0.051) after the ECO's shift stage | 0 | 0 router markers before the ECO | not measured | not measured |
