@@ -64,3 +64,11 @@ floorplan's S0 orientation, and the specification's Floorplan section says
 why. The routed figures come from the next whole run. The other macros' read
 registers are not fixed at their pins, since no path from them is among the
 worst, and the setting ``PIN_REGISTER_MACROS`` lists the state banks only.
+
+Run pin-all fixed the read registers of twelve SRAMs (all but the flow
+tables), 832 registers, in the same way, after run ninth-pass found the map
+banks' BIST compare registers among its worst paths. Setup after placement
+repair fell to -0.326 ns (TNS -3.0) and after the tree to -0.552 ns (TNS
+-7.6), against -0.131 and -0.209 ns with the state banks alone, with the
+map index's fraction registers (``u_mapidx.cmap_fx``) now worst. The
+setting keeps the state banks only, and the run was stopped at the tree.

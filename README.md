@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![final layout, run seventh-pass](runs/seventh_pass/seventh_pass.png)
+![final layout, run ninth-pass](runs/ninth_pass/ninth_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -18,55 +18,48 @@ with the pin order and the grid's current tables beside them.
 
 ## State
 
-The block is **not signed off**. The run of record is run seventh-pass
-(runs/seventh_pass.rst): `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
-from a clean checkout of commit 81e0d72, through every stage, the ECO
-included, and the whole sign-off. Its verdict is SIGNOFF FAIL. DRC (no
-waiver), LVS, routing, antenna, bench, coverage, mutants, equivalence,
-netlist simulation with memory BIST, crossings, power, IR, grid, corners
-and the constraint checks pass, and hold is met at every corner in both
-modes. What is open:
+The block is **not signed off**. Release 1.0 (doc/release.rst) goes out
+from run ninth-pass (runs/ninth_pass.rst): `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` in a clone of commit d097f38, through every stage,
+the ECO included, and the whole sign-off. Its verdict is SIGNOFF FAIL. DRC and the routing check fail at one
+spot where a net runs too close to the clock trunk, and setup and the
+electrical limits are open.
+Bench, coverage, mutants, equivalence, netlist simulation with memory
+BIST, crossings, power, IR, grid, antenna, corners and the constraint checks
+pass, and so do LVS and the goals. Hold, recovery and the 2.5 ns reset bound
+are met at every corner in both modes. What is open:
 
-- setup -1.866 ns at the slow corner (280 endpoints, TNS -129.1 ns), on a
-  path through a chain of 26 buffers that the ECO's rebuffering inserted;
-- the reset bound of 2.5 ns, missed by 0.281 ns from the sequencer's reset
-  copy to 47 clears;
-- slew on 23 pins (the scan enable's leaves) and load on 19 buffer outputs;
-- grid electromigration at 1.25 times peak (Metal1 1.19 and Metal5 1.23
-  times 60% of the LEF's limit, at the west taps), and the own checks in
-  signoff/pending.
+- setup -0.451 ns at the slow corner in func (67 of 20,584 endpoints, TNS
+  -5.886 ns), from the state word into the map index's speed register,
+  then the turbine map bank T3's BIST compare registers;
+- slew on 3 pins (S0's data inputs, 0.728 ns against 0.595 ns) and load on
+  12 (SRAM data outputs up to 75.9 fF against 64 fF, one gate at 328 fF);
+- DRC M4.b and M4.e at one place (724.03, 1057.98 um), which the routing
+  check reports as 3 Metal4 spacing items, between the clock trunk and a
+  net that the ECO routed beside it while the trunk's wires were fixed;
+- clock insertion up to 3.336 ns on 391 register sinks and 8 SRAM clock pins against 3.0 ns, the
+  reset path into S1's BIST enable (-0.112 ns), grid electromigration on 3
+  Metal5 segments at the north-west tap (1.243 times 60% of the LEF's
+  limit) and utilisation (55.74% against 52%), all in signoff/pending.
 
-The clocks check failed only because its pending row from run sixth-pass
-no longer matched a miss, and that row is gone. runs/signoff.csv holds the
-run's figures.
-
-Since that run, these changes are in the design:
+runs/signoff.csv holds the run's figures. Against run seventh-pass, the
+previous run of record (81e0d72, setup -1.866 ns, TNS -129.1 ns), these
+changes made the difference:
 
 - the solve stages' shared multiplier ends in carry-save registers, with
-  the final add in the next cycle (f406681; runs/carry_save.rst), and the
-  exhaustive product check passes for all 2^32 pairs;
-- the result FIFO's entries are written at every completion, so their
-  enables no longer hang on `res_ready` (b17ea03);
-- the ECO repairs slew and load on the extracted wires and no longer
-  rebuffers (e52a9a6);
-- the map rows' channel is 250 um tall and the channel between the state
-  banks 130 um with a 30% placement blockage, and the rail stacks within
-  30 um of a channel's ends are left out (6c5aad6;
-  runs/channel_congestion.rst). With the carry-save netlist the old
-  channels overflowed global routing (27 in run eighth-probe);
-- after run eighth-pass started, the ECO's shift stage repairs the scan
-  enable and test mode trees with their case constants lifted (9a9dc1e).
-  Replayed on run seventh-pass's routed database, sign-off's slew list fell
-  from 14 to 5 pins.
-
-Run eighth-pass (runs/eighth_pass.rst) is `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` from a clean clone of 6c5aad6. Global routing had
-no overflow and detailed routing no marker, but the routed setup is
--2.403 ns (TNS -70.0 ns) on S1's read into the sequencer's state word,
-whose registers the state channel's blockage kept away from S1's pins. The
-ECO's estimate was -1.429 ns. The run stopped in the ECO's antenna repair
-when the working session ended, so it has no final database or sign-off,
-and run seventh-pass stays the run of record.
+  the final add in the next cycle (f406681; runs/carry_save.rst);
+- the result FIFO's entries are written at every completion (b17ea03), and
+  the ECO repairs slew and load on the extracted wires without rebuffering
+  (e52a9a6) and repairs the scan enable and test mode trees (9a9dc1e);
+- the map rows' channel is 250 um tall, the state channel 130 um, and the
+  rail stacks within 30 um of a channel's ends are left out (6c5aad6;
+  runs/channel_congestion.rst);
+- S0 faces the state channel, and the state banks' read registers are fixed
+  at their pins in global placement, since the detailed placer had emptied
+  the channel (d0593d8; runs/state_channel.rst);
+- global route removes the rebuffer chains that its setup repair strings
+  (3be04e3), and the ECO gets round the router's heap underflow (d097f38;
+  runs/eighth_pass.rst, run eighth-rerun).
 
 RTL freeze was declared at commit 8fe54dd, and every later RTL change
 carries a reason from a report, a review or a failing test. Synthesis of
@@ -78,34 +71,36 @@ runs/booth.rst). The outline is fixed at 2341.44 x 2336.04 um
 
 ## Targets
 
+Figures are from run ninth-pass (d097f38) unless a row says otherwise.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | sign-off bench, run seventh-pass (81e0d72) |
-| Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | sign-off bench, run seventh-pass |
-| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | sign-off bench, run seventh-pass |
-| Step latency, tick to first result | L + 3 = 35 cycles, checked exactly | 35 cycles | sign-off bench, run seventh-pass |
-| Bench on the synthesised and final netlists, memory BIST included | every run | 24 of 24 | gatesim, run seventh-pass |
-| Mutants caught, all modules | 26 of 30 | 27 of 30 | mutants, run seventh-pass (the same six survivors at b17ea03 and f406681) |
-| Mutants caught, control logic | 14 of 20 | 17 of 20 | mutants, run seventh-pass |
-| Coverage, lines and branches | 90% each | 99.5% and 98.7% | coverage, run seventh-pass |
-| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 65,664 (66,281 with the carry-save product) | synthesis of 81e0d72, run seventh-pass; f406681 (runs/carry_save.rst) |
+| Step issue, settled (`bench_step_cycles`) | at most 128 cycles | 128 | sign-off bench |
+| Surge recirculations (`bench_surge_recirculations`) | at least 64 | 192 (every instance takes four passes) | sign-off bench |
+| Surge issue (`surge_issue_cycles`) | at most 128 | 128 (512 - 2 x 192), no idle slot | sign-off bench |
+| Step latency, tick to first result | L + 3 = 35 cycles, checked exactly | 35 cycles | sign-off bench |
+| Bench on the synthesised and final netlists, memory BIST included | every run | 24 of 24 | sign-off gatesim |
+| Mutants caught, all modules | 26 of 30 | 27 of 30 | sign-off mutants |
+| Mutants caught, control logic | 14 of 20 | 17 of 20 | sign-off mutants |
+| Coverage, lines and branches | 90% each | 99.5% and 98.7% | sign-off coverage |
+| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,281 | synthesis of f406681 (runs/carry_save.rst); sign-off size passes |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -1.866 ns, TNS -129.1 ns (280 endpoints) (run seventh-pass); routed -2.403 ns, TNS -70.0 ns, before the ECO, on S1's read (run eighth-pass, flow report, not sign-off) | sign-off, run seventh-pass; flow report, run eighth-pass |
-| Hold, both corners, both modes | 0 | met (+0.045 ns at the fast corner) | sign-off, run seventh-pass |
-| Reset bound (2.5 ns) | 0 | -0.281 ns, 47 endpoints | sign-off, run seventh-pass |
-| Clock insertion delay | at most 3.0 ns | 3.201 ns on 88 register sinks, skew 1.001 ns, on the final SPEF at the slow corner | own script, run seventh-pass |
-| Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off, run seventh-pass |
-| Reset to SRAM and clock gate enable paths | 0 | -0.645 ns into u_state1's BIST enable | own script, run seventh-pass |
-| Slew, capacitance and fanout | within each limit | slew 23 pins over, capacitance 19 | sign-off, run seventh-pass |
-| Global route overflow | 0 | 0 (run seventh-pass); 27 with the carry-save product in the old channels (run eighth-probe); 0 with the new channels, 8.74 m of wire (run eighth-pass, 6c5aad6) | global route |
-| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets; routing check clean (run seventh-pass); 0 markers, 0 antenna and 0 open nets before the ECO (run eighth-pass) | router and sign-off, run seventh-pass; router, run eighth-pass |
-| DRC on GDS | 0, no waiver | 0 | sign-off, run seventh-pass |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off, run seventh-pass |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.44%, VSS 1.48% (198.8 mW at peak) | own script on the sign-off run's files, run seventh-pass |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails up to 1.191 times (29 segments), Metal5 up to 1.228 times (3, at the north-west tap); vias and TopMetal1 within; clock trunks at most 0.107 | own script, run seventh-pass |
-| Utilisation over the L | 52% | 56.24% on the fixed outline | own script, run seventh-pass |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.451 ns, TNS -5.886 ns (67 of 20,584 endpoints) | sign-off slack |
+| Hold, both corners, both modes | 0 | met (+0.041 ns at the fast corner) | sign-off slack |
+| Reset bound (2.5 ns) | 0 | met | sign-off slack |
+| Clock insertion delay | at most 3.0 ns | 3.336 ns on 391 register sinks (238 of them the interpolator's), skew 0.930 ns; SRAM clock pins up to 3.094 ns (8 over), on the final SPEF at the slow corner | own script |
+| Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off clocks |
+| Reset to SRAM and clock gate enable paths | 0 | -0.112 ns over 104 pins, into u_state1's BIST enable | own script |
+| Slew, capacitance and fanout | within each limit | slew 3 pins over, capacitance 12 | sign-off electrical |
+| Global route overflow | 0 | 0, 8.76 m of wire | global route |
+| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after the ECO; the sign-off's routing check finds 3 Metal4 spacing items at the clock trunk | router; sign-off routing |
+| DRC on GDS | 0, no waiver | 2 items at one place (M4.b, M4.e at 724.03, 1057.98 um); run seventh-pass was clean | sign-off DRC |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off LVS |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.27%, VSS 1.32% | own script on the sign-off run's files |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal5 up to 1.243 times (3 segments, at the north-west tap); Metal1 0.863, vias and TopMetal1 within; clock trunks at most 0.129 | own script |
+| Utilisation over the L | 52% | 55.74% on the fixed outline | own script |
 
-Surviving mutants (draw of commit 0f3317a, the same in run seventh-pass). Six survive. Five are judged
+Surviving mutants (draw of commit 0f3317a, the same in run ninth-pass). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
 
 - bit 11 of an inner entry of the integrator's new exhaust pressure chain,
