@@ -121,7 +121,17 @@ DRC reports M4.b and M4.e at the same place (724.03, 1057.98 um), so the
 gap breaks the kit's own spacing, not only the trunk's wider rule. Run
 seventh-pass's GDS was clean.
 
-The own checks:
+In the final DEF, ``net48952`` jogs on Metal4 to x 723.84 um between y
+1,057.56 and 1,058.40 um. Its 0.2 um wire then ends 0.18 um from the edge of
+the trunk's 0.4 um wire at x 724.32 um. Had the trunk been at the default
+width, the gap would be 0.28 um, so the router probably took the fixed
+trunk at its default width. That has not been checked in the router.
+
+The make ended with ``signoff: 6 passed, 5 failed``. The IR sources,
+assertions, four-state run, scan flush, hand-off views and their read-back
+passed, and the sign-off run, clock tree, reset paths, utilisation and grid
+checks failed. The own checks, which also ran beside the sign-off with the
+same results:
 
 =======================  ======  ==============================================
 Check                    Result  Figure
@@ -151,7 +161,9 @@ What follows
 - Fix the registers of every SRAM's data outputs at their pins, as for the
   state banks. The map banks' BIST compare registers are next after the
   worst path.
-- Route the ECO with the trunk's spacing honoured, or move the fanout
-  buffer's net off the trunk by a scripted ECO on the routed database.
+- Make the ECO's router see the trunk's real width, for example with a
+  routing blockage over the trunk's wires while they are fixed, and move
+  the fanout buffer's net off the trunk by a scripted ECO on the routed
+  database.
 - Clock insertion, the Metal5 straps at the north-west tap, the reset path
   into the BIST enables and utilisation stay as in signoff/pending.
