@@ -136,5 +136,11 @@ the same way on another net (``_014381_``). The ECO (d097f38) now takes
 placement estimates while it repairs, and where the incremental route aborts
 it routes the whole block globally again, whose guides only the nets without
 a wire use. On the same copy it then reached detailed routing, with 673 nets
-changed, 2,148 to route and a setup estimate of -1.799 ns. The run was not
-continued, because its floorplan was already replaced (runs/state_channel.rst).
+changed, 2,148 to route and a setup estimate of -1.799 ns, and the first
+route ended with 0 violations. The antenna repair then inserted 118 diodes
+on 59 nets, and the route after it had 81,744 violations at 30% of its first
+pass after 71 minutes, so the copy was stopped. The fallback therefore
+passes the heap underflow but not the antenna loop that follows it, which
+still needs work. Run ninth-pass did not need the fallback, since its
+incremental route did not abort. Run eighth-rerun was not continued,
+because its floorplan was already replaced (runs/state_channel.rst).

@@ -47,6 +47,6 @@
 | [state-flip](state_channel.rst) | 9d060e5 with S0 pins up (worktree build, 4 threads) | tree | -0.312 after placement repair, -0.587 after the tree | -0.8, -3.0 | +0.145 after the tree (fast +0.050) | not routed | not routed | not measured | not measured |
 | [state-pins](state_channel.rst) | as state-flip with the state banks' read registers fixed at their pins in global placement (worktree build, 4 threads) | timing repair | -0.435 after placement repair | -5.3 | not run | not routed | not routed | not measured | not measured |
 | [state-channel](state_channel.rst) | d0593d8, as state-pins with the channel's partial blockage removed after global placement (worktree build, 4 threads) | global route with repairs | -0.131 after placement repair, -0.209 after the tree, -1.120 at global route | -0.1, -0.5, -27.6 | +0.068 after the tree (fast +0.051), +0.155 at global route (fast +0.032) | 0, wire 8.76 m | not routed | not measured | not measured |
-| [eighth-rerun](eighth_pass.rst) | 9d060e5 (clean clone, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | ECO stopped on GRT-0183 in its electrical repair | as eighth-pass through detailed routing; ECO estimate -1.799 on a copy with the fix of d097f38 | as eighth-pass | shift +0.130 (fast +0.051) after the ECO's shift stage | 0 | 0 router markers before the ECO | not measured | not measured |
+| [eighth-rerun](eighth_pass.rst) | 9d060e5 (clean clone, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | ECO stopped on GRT-0183 in its electrical repair | as eighth-pass through detailed routing; ECO estimate -1.799 on a copy with the fix of d097f38, whose fallback route then failed after the antenna repair (81,744 violations, stopped) | as eighth-pass | shift +0.130 (fast +0.051) after the ECO's shift stage | 0 | 0 router markers before the ECO | not measured | not measured |
 | [ninth-pass](ninth_pass.rst) | d097f38 (clone made at d0593d8 and advanced before the tree and during detailed routing; `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (FAIL: routing, DRC; open: slack, electrical), release run | -0.131 after placement repair, -0.209 after the tree, -0.649 at global route, -1.326 routed, -0.451 final (flow and sign-off) | -0.1, -0.5, -13.1, -75.1, -5.9 | +0.068 after the tree (fast +0.051); final +0.168 (fast +0.041) | 0, wire 8.76 m | 0 router markers; DRC M4.b and M4.e at one place; routing check 3 items there | 1,442,152 | 55.74% |
 | [pin-all](state_channel.rst) | 3ab5d6e with the read registers of every SRAM but the flow tables fixed at their pins (worktree build, 4 threads) | tree, stopped | -0.326 after placement repair, -0.552 after the tree | -3.0, -7.6 | +0.151 after the tree (fast +0.053) | not routed | not routed | not measured | not measured |
