@@ -221,5 +221,10 @@ of its inputs changes. Each routing stage stops on a net whose pins its wire
 does not join (`make check-opens` runs the same test on any database),
 because the router ended run fifth-eco with no marker and the clock trunk
 cut. The sign-off's routing check judges the routed block. `make signoff` takes hours, so it runs outside CI.
+The ECO routes the repaired nets globally again from scratch where the
+installed router's incremental route aborts (GRT-0183). That fallback got
+past the abort on a copy of run eighth-rerun, but the route after its
+antenna repair then failed (runs/eighth_pass.rst). Run ninth-pass did not
+need it.
 
 The test command is `.ci/run`, which runs `make ci`.
