@@ -65,7 +65,8 @@ Clock latency, final, slow         not reached             clk 2.18 to 3.34 ns
 Before the ECO the worst paths were ``res_ready`` into the result stage's
 held word and the ring's core reset copy into the hold rank's clears. The
 ECO's shift stage repaired shift hold (-0.117 / -0.141 ns slow / fast to
-+0.173 / +0.050 ns) and the scan enable's loads (56 buffers). Its func stage
++0.173 / +0.050 ns), and its electrical repair with the scan enable and
+test mode constants lifted put 56 buffers on 81 nets. Its func stage
 found 7 slew and 36 capacitance violations (5 buffers), sized 125 cells and
 swapped pins on 78 for setup, added 5 hold buffers, changed 408 nets and
 routed 2,087. The incremental global route did not abort. The route's
@@ -73,8 +74,8 @@ antenna repair inserted 42 diodes over two passes, and the stage ended with
 0 markers, 0 antenna nets and 0 open nets in 1,577 s.
 
 The final worst path runs from ``u_seq.state_word[57]`` to
-``u_mapidx.speed_high[22]`` (-0.45 ns), and S3 of the turbine map's BIST
-compare registers (``u_tmap3.bit_mismatch``, -0.33 ns) comes next. Those
+``u_mapidx.speed_high[22]`` (-0.45 ns), and T3's BIST compare registers
+(``u_tmap3.bit_mismatch``, -0.33 ns) come next. Those
 registers are not fixed at their macro's pins, since only the state banks
 are listed.
 
