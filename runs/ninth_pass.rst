@@ -128,6 +128,13 @@ the trunk's 0.4 um wire at x 724.32 um. Had the trunk been at the default
 width, the gap would be 0.28 um, so the router probably took the fixed
 trunk at its default width. That has not been checked in the router.
 
+On a copy of the run's ECO database we removed ``net48952``'s wire, routed
+the block globally again and ran the detailed router with the trunk's wires
+ROUTED instead of FIXED (scratch script, 4 threads, about 15 minutes). The
+net then runs at x 723.36 um past that place, 0.66 um from the trunk's
+edge, and the router ended with 0 violations. Neither DRC nor the routing
+check was run on that copy.
+
 The make ended with ``signoff: 6 passed, 5 failed``. The IR sources,
 assertions, four-state run, scan flush, hand-off views and their read-back
 passed, and the sign-off run, clock tree, reset paths, utilisation and grid
