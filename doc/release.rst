@@ -11,8 +11,9 @@ says how the clone reached that commit).
 The block is **not signed off**. The whole sign-off of run ninth-pass gives
 SIGNOFF FAIL (routing and DRC fail, and setup and the electrical limits
 are open), and the release run of the sign-off command on the same
-database (``signoff run signoff/mvem.toml --release``) gives RELEASE_VERDICT,
-because the release bars take every open item as a failure.
+database (``signoff run signoff/mvem.toml --release``) gives SIGNOFF FAIL
+(25 checks pass, and routing, DRC, slack and electrical fail), because the
+release bars take every open item as a failure.
 
 What is closed
 --------------

@@ -135,6 +135,15 @@ net then runs at x 723.36 um past that place, 0.66 um from the trunk's
 edge, and the router ended with 0 violations. Neither DRC nor the routing
 check was run on that copy.
 
+The release run of the command ran twice on the final database. The first,
+beside the whole run, also failed its record check, because runs/signoff.csv
+still held run seventh-pass's figures when it read them. The second
+(``signoff run signoff/mvem.toml --release``, after ``--record`` had written
+the file) gives::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL mvem (not signed off): 25 passed; failed: routing, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
 The make ended with ``signoff: 6 passed, 5 failed``. The IR sources,
 assertions, four-state run, scan flush, hand-off views and their read-back
 passed, and the sign-off run, clock tree, reset paths, utilisation and grid

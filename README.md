@@ -23,7 +23,9 @@ from run ninth-pass (runs/ninth_pass.rst): `make signoff NUM_CORES=12
 SIGNOFF_FLAGS=--record` in a clone of commit d097f38, through every stage,
 the ECO included, and the whole sign-off. Its verdict is SIGNOFF FAIL. DRC and the routing check fail at one
 spot where a net runs too close to the clock trunk, and setup and the
-electrical limits are open.
+electrical limits are open. The release run of the command
+(`signoff run signoff/mvem.toml --release`) on the same database gives
+SIGNOFF FAIL too, with routing, DRC, slack and electrical failing.
 Bench, coverage, mutants, equivalence, netlist simulation with memory
 BIST, crossings, power, IR, grid, antenna, corners and the constraint checks
 pass, and so do LVS and the goals. Hold, recovery and the 2.5 ns reset bound
