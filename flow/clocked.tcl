@@ -16,6 +16,29 @@ proc use_clock_wire_layer {} {
   }
 }
 
+# CLOCK GATE ENABLES
+# A core reset clears the registers behind each clock gate's enable from its unit's reset copy, and that path runs
+# through the copy's tree, which in run tenth-pass took 1.9 ns more than the registers' own clock-to-output. Repair
+# sees only the clock-to-output paths, so in func it bounds the register paths into the enables by the period less
+# that tree while it runs. Reports and sign-off keep the constraints as written.
+proc set_gate_enable_margin {enable} {
+  if {[file tail $::env(MODE_SDC)] ne "mvem_func.sdc"} {
+    return
+  }
+  set gates {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ sg13g2_slgcp*" *] {
+    lappend gates [get_pins [get_full_name $cell]/GATE]
+  }
+  if {[llength $gates] == 0} {
+    error "no clock gates found for the enable margin"
+  }
+  if {$enable} {
+    set_max_delay $::env(GATE_ENABLE_MAX_DELAY) -from [all_registers] -to $gates
+  } else {
+    unset_path_exceptions -setup -from [all_registers] -to $gates
+  }
+}
+
 # Worst slack and TNS at every corner, and the worst paths.
 proc report_stage_timing {stage} {
   set reports $::build/reports

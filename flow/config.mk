@@ -151,6 +151,9 @@ export CLOCK_TREE_LAYERS = Metal4-TopMetal1
 export CLOCK_WIRE_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.05
 export INSERTION_DELAY_LIMIT = 3.0
+# Bound on the register paths into the clock gates' enables while func is repaired: the 7.5 ns period less the
+# 1.9 ns by which a reset copy's tree outlasts a clock-to-output.
+export GATE_ENABLE_MAX_DELAY = 5.6
 
 # GLOBAL ROUTE
 export ROUTING_ADJUSTMENTS = Metal1 0.8 Metal2 0.3 Metal3 0.3 Metal4 0 Metal5 0 TopMetal1 0

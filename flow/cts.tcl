@@ -299,9 +299,11 @@ report_stage_timing 4_1_cts_tree
 report_clock_arrival 4_1_cts_tree
 
 # TIMING REPAIR
+set_gate_enable_margin 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS) \
   -max_utilization $::env(MAX_UTILIZATION) -match_cell_footprint
 remove_rebuffer_chains
+set_gate_enable_margin 0
 repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -match_cell_footprint
 

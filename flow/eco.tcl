@@ -34,8 +34,10 @@ repair_electrical -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MA
 # Recovery on the asynchronous clears is a setup check to the repair, so the reset tree is sized with the data
 # paths. Nets that this stage changes are timed on placement estimates until they are routed, and in run
 # ninth-pass the worst of them lost 0.09 ns to routing, so the repair aims above zero.
+set_gate_enable_margin 1
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -sequence sizeup,swap
+set_gate_enable_margin 0
 
 # HOLD
 repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)

@@ -66,9 +66,11 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # repaired again on the routed estimate. This repair strung 209 rebuffer cells into chains in run state-channel,
 # one of 40 buf_1 cells on the worst path, so the chains go as after the tree.
 estimate_parasitics -global_routing
+set_gate_enable_margin 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -repair_tns $::env(REPAIR_TNS)
 remove_rebuffer_chains -global_routing
+set_gate_enable_margin 0
 repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 global_route -start_incremental
 detailed_placement
