@@ -480,6 +480,12 @@ enable. Address, data and mask pins are left out because a macro whose
 enables are low ignores them, so the table code and address that a map
 write carries have no reset.
 
+The clock gates sit near the root of the tree, about 1.5 ns ahead of the
+registers behind their enables, and a clear reaches those registers through
+the copy's tree, about 1.9 ns after a clock-to-output would. Setup repair
+after the tree therefore bounds the register paths into the gates' enables
+at 5.6 ns, so that the clear paths that end there keep their cycle.
+
 The register ring's shift rank runs on ``ring_clk``. Its update and capture
 handshakes are four-phase, with two-flop synchronisers on each side. While an
 update request is up, the core samples the shift rank into a staging register
