@@ -18,7 +18,7 @@ COMMON = flow/common.tcl flow/checks.tcl $(CONSTRAINTS) --section flow/config.mk
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco_extract eco_shift eco finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
+  eco_extract eco_shift eco eco_second_extract eco_second finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
   unit-picture
 
 all: place
@@ -102,7 +102,7 @@ ECO_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_3_eco_$(corner).spef)
 
 eco_extract: detail_route
 	@$(STAGE) 5_3_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_2_detail_route.odb flow/eco_extract.tcl \
-	  $(COMMON) --output $(ECO_SPEF) -- $(OPENROAD) flow/eco_extract.tcl
+	  $(COMMON) --output $(ECO_SPEF) -- env ECO_INPUT=5_2_detail_route ECO_EXTRACT=5_3_eco $(OPENROAD) flow/eco_extract.tcl
 
 eco_shift: eco_extract
 	@$(STAGE) 5_3_eco_shift --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,ECO' \
@@ -112,12 +112,28 @@ eco_shift: eco_extract
 eco: eco_shift
 	@$(STAGE) 5_3_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
 	  --input $(FLOW_BUILD)/5_3_eco_shift.odb $(ECO_SPEF) flow/eco.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) \
-	  --output $(FLOW_BUILD)/5_3_eco.odb -- $(OPENROAD) flow/eco.tcl
+	  --output $(FLOW_BUILD)/5_3_eco.odb -- env ECO_INPUT=5_3_eco_shift ECO_STAGE=5_3_eco ECO_EXTRACT=5_3_eco \
+	  $(OPENROAD) flow/eco.tcl
+
+# The first func repair times the nets that it and the shift stage changed on placement estimates. In run tenth-pass
+# a buffer that the shift stage added drove 311 fF of routed wire and held the worst setup path, so a second pass
+# repairs again on the extraction of the first pass's wires.
+ECO_SECOND_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_4_eco_$(corner).spef)
+
+eco_second_extract: eco
+	@$(STAGE) 5_4_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_3_eco.odb flow/eco_extract.tcl \
+	  $(COMMON) --output $(ECO_SECOND_SPEF) -- env ECO_INPUT=5_3_eco ECO_EXTRACT=5_4_eco $(OPENROAD) flow/eco_extract.tcl
+
+eco_second: eco_second_extract
+	@$(STAGE) 5_4_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
+	  --input $(FLOW_BUILD)/5_3_eco.odb $(ECO_SECOND_SPEF) flow/eco.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) \
+	  --output $(FLOW_BUILD)/5_4_eco.odb -- env ECO_INPUT=5_3_eco ECO_STAGE=5_4_eco ECO_EXTRACT=5_4_eco \
+	  $(OPENROAD) flow/eco.tcl
 
 FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .def $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-finish: eco
-	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_3_eco.odb flow/finish.tcl \
+finish: eco_second
+	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl \
 	  $(CLOCKED) --output $(FINAL) -- $(OPENROAD) flow/finish.tcl
 
 # One session for the abstract, one for each corner's timing view and one for each mode's constraints.

@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/eco_repair.tcl
-open_eco_stage 5_3_eco_shift.odb 5_3_eco
+set stage $::env(ECO_STAGE)
+open_eco_stage $::env(ECO_INPUT).odb $stage $::env(ECO_EXTRACT)
 set block [ord::get_db_block]
 set reports $build/reports
 
@@ -12,7 +13,7 @@ set reports $build/reports
 # estimates while the repair runs, and the global router sees them once, after legalisation.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/5_3_eco_$corner.spef
+  read_spef -corner $corner $build/$::env(ECO_EXTRACT)_$corner.spef
 }
 
 # Nets that the shift hold repair changed have lost their wires, and their extracted parasitics no longer match
@@ -21,7 +22,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
-report_stage_timing 5_3_eco_before
+report_stage_timing ${stage}_before
 set cells [record_cells]
 set nets [record_nets]
 
@@ -53,15 +54,15 @@ set changed [unroute_changed_nets $nets]
 # Incremental global routing overflows where the repaired nets cross crowded gcells. The overflow is reported and
 # accepted, and the detailed router takes those nets round it. Where the incremental route aborts on the 3D maze's
 # heap underflow (GRT-0183), the whole block is routed globally again, and only the nets without a wire use it.
-if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt} \
+if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt} \
   message]} {
   if {![string match *GRT-0183* $message]} {
     error $message
   }
   puts "eco: incremental global route aborted ($message), routing the whole block"
-  global_route -allow_congestion -congestion_report_file $reports/5_3_eco_congestion.rpt
+  global_route -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 }
-report_stage_timing 5_3_eco_repaired
+report_stage_timing ${stage}_repaired
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -83,11 +84,11 @@ unmark_congested_guides
 puts "eco: trunk nets with fixed wires [set_trunk_wire_type FIXED]"
 set trunk_obstructions [add_trunk_obstructions]
 puts "eco: trunk segments drawn as obstructions [llength $trunk_obstructions]"
-set route_options [list -output_drc $reports/5_3_eco_drc.rpt -drc_report_iter_step 1 -or_seed $::env(OR_SEED) \
+set route_options [list -output_drc $reports/${stage}_drc.rpt -drc_report_iter_step 1 -or_seed $::env(OR_SEED) \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_options
 repair_antenna_nets $route_options
 remove_obstructions $trunk_obstructions
 set_trunk_wire_type ROUTED
-summarise_route 5_3_eco $reports/5_3_eco_drc.rpt
+summarise_route $stage $reports/${stage}_drc.rpt
 require_port_buffers

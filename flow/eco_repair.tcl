@@ -111,7 +111,7 @@ proc repair_routed_loads {buffer margin} {
       set pin [get_pins $name]
       set inst [get_cells -of_objects $pin]
       if {[get_property $pin direction] eq "input" || [get_property [get_lib_cells -of_objects $inst] is_memory]} {
-        buffer_pin $pin $buffer eco_load_$count
+        buffer_pin $pin $buffer eco_load
       } else {
         size_up $inst
       }
@@ -123,8 +123,14 @@ proc repair_routed_loads {buffer margin} {
 }
 
 # A buffer beside the pin takes over the pin's wire. At an output it drives the pin's old net, and at an input
-# it is driven by it.
-proc buffer_pin {pin buffer name} {
+# it is driven by it. Its name takes the first index that no earlier ECO pass used, since the timer crashes on
+# a second instance of one name.
+proc buffer_pin {pin buffer prefix} {
+  set index 0
+  while {[[ord::get_db_block] findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  set name ${prefix}_$index
   set old_net [get_nets -of_objects $pin]
   set input [expr {[get_property $pin direction] eq "input"}]
   make_instance $name [lindex [get_lib_cells $buffer] 0]
@@ -176,7 +182,7 @@ proc repair_long_wires {buffer reach} {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x1 y1
       lassign [[sta::sta_to_db_pin $next] getAvgXY] found x2 y2
       if {abs($x1 - $x2) + abs($y1 - $y2) < $reach} continue
-      buffer_pin $pin $buffer eco_wire_[llength $buffered]
+      buffer_pin $pin $buffer eco_wire
       lappend buffered [get_full_name $cell]
     }
   }

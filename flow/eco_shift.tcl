@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
 source $::env(FLOW_DIR)/routing.tcl
-open_eco_stage 5_2_detail_route.odb 5_3_eco_shift
+open_eco_stage 5_2_detail_route.odb 5_3_eco_shift 5_3_eco
 set reports $build/reports
 report_stage_timing 5_3_eco_shift_before
 

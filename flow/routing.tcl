@@ -351,8 +351,8 @@ proc unroute_changed_nets {before} {
 }
 
 # An ECO stage opens the routed database without its fillers. Nets that the repair changes take their parasitics
-# from the global routes, and every other net keeps the parasitics extracted from its wires.
-proc open_eco_stage {input output} {
+# from the global routes, and every other net keeps the parasitics extracted from its wires by the named stage.
+proc open_eco_stage {input output extract} {
   if {!$::env(ECO_REPAIR)} {
     file copy -force $::build/5_2_detail_route.odb $::build/$output.odb
     exit
@@ -364,6 +364,6 @@ proc open_eco_stage {input output} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::build/5_3_eco_$corner.spef
+    read_spef -corner $corner $::build/${extract}_$corner.spef
   }
 }
