@@ -64,17 +64,16 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # TIMING REPAIR
 # Setup fell by about a nanosecond between the tree and global routing in run fourth-pass, so setup and hold are
 # repaired again on the routed estimate. This repair strung 209 rebuffer cells into chains in run state-channel,
-# one of 40 buf_1 cells on the worst path, so the chains go as after the tree. The router follows these changes
-# incrementally. Outside that mode, removing the chains crashed in the router's net removal (signal 11 in
-# GlobalRouter::removeNet) in run eleventh-pass.
-global_route -start_incremental
+# one of 40 buf_1 cells on the worst path. Removing the chains here, as after the tree, gained 0.026 ns in run
+# tenth-pass, and in run eleventh-pass it crashed the stage in the router's net removal (signal 11 in
+# GlobalRouter::removeNet), both outside and inside the router's incremental mode. The chains therefore stay.
 estimate_parasitics -global_routing
 set_gate_enable_margin 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -repair_tns $::env(REPAIR_TNS)
-remove_rebuffer_chains -global_routing
 set_gate_enable_margin 0
 repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
