@@ -16,8 +16,15 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/$::env(ECO_EXTRACT)_$corner.spef
 }
 
-# Nets that the shift hold repair changed have lost their wires, and their extracted parasitics no longer match
-# their pins, so they are estimated again.
+# REBUFFER CHAINS
+# The global route stage's setup repair strings rebuffer cells into chains (40 buf_1 cells on its worst path in run
+# eleventh-pass), and that stage keeps them. They are removed here, and the nets that they joined lose their wires.
+set before_chains [record_nets]
+puts "eco: chained rebuffer cells removed [remove_chained_rebuffers]"
+unroute_changed_nets $before_chains
+
+# Nets that the shift hold repair or the chain removal changed have lost their wires, and their extracted
+# parasitics no longer match their pins, so they are estimated again.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   est::estimate_parasitic_net [sta::find_net [$net getName]]

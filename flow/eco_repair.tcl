@@ -188,3 +188,25 @@ proc repair_long_wires {buffer reach} {
   }
   return [llength $buffered]
 }
+
+# REBUFFER CHAINS
+# Given the whole list at once, remove_buffers crashed in the global router's net removal (signal 11 in
+# GlobalRouter::removeNet) on run eleventh-pass's global route, and given one cell at a time it did not.
+proc remove_chained_rebuffers {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chained [$inst getName]
+        break
+      }
+    }
+  }
+  foreach name $chained {
+    remove_buffers [get_cells $name]
+  }
+  return [llength $chained]
+}
