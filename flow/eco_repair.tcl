@@ -190,11 +190,14 @@ proc repair_long_wires {buffer reach} {
 }
 
 # REBUFFER CHAINS
-# Given the whole list at once, remove_buffers crashed in the global router's net removal (signal 11 in
-# GlobalRouter::removeNet) on run eleventh-pass's global route, and given one cell at a time it did not.
+# remove_buffers crashed in the global router's net removal (signal 11 in GlobalRouter::removeNet) on run
+# eleventh-pass's databases, given the whole list at once after global routing and one cell at a time in this
+# stage. Each chained cell is therefore taken out by hand: its loads move to its input net, and the cell and its
+# output net are deleted.
 proc remove_chained_rebuffers {} {
+  set block [ord::get_db_block]
   set chained {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match rebuffer* [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
     if {$input eq "NULL"} continue
@@ -205,8 +208,26 @@ proc remove_chained_rebuffers {} {
       }
     }
   }
+  set removed 0
   foreach name $chained {
-    remove_buffers [get_cells $name]
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach pin $loads {
+      disconnect_pin [get_nets [$output getName]] $pin
+      connect_pin [get_nets [$input getName]] $pin
+    }
+    set output_name [$output getName]
+    delete_instance [get_cells $name]
+    delete_net [get_nets $output_name]
+    incr removed
   }
-  return [llength $chained]
+  return $removed
 }
