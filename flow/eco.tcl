@@ -7,6 +7,15 @@ open_eco_stage $::env(ECO_INPUT).odb $stage $::env(ECO_EXTRACT)
 set block [ord::get_db_block]
 set reports $build/reports
 
+# REBUFFER CHAINS
+# The global route stage's setup repair strings rebuffer cells into chains (40 buf_1 cells on its worst path in run
+# eleventh-pass), and that stage keeps them. They are removed here, and the nets that they joined lose their wires.
+# The removal comes before the estimates, since the repair stopped on an inconsistent parasitics state (EST-0104)
+# when it came after them.
+set before_chains [record_nets]
+puts "eco: chained rebuffer cells removed [remove_chained_rebuffers]"
+unroute_changed_nets $before_chains
+
 # ESTIMATES
 # Incremental global routing of the nets that the repair changed aborted on a heap underflow in the router's 3D
 # maze (GRT-0183) in the middle of this repair in run eighth-rerun. The changed nets therefore take placement
@@ -15,13 +24,6 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/$::env(ECO_EXTRACT)_$corner.spef
 }
-
-# REBUFFER CHAINS
-# The global route stage's setup repair strings rebuffer cells into chains (40 buf_1 cells on its worst path in run
-# eleventh-pass), and that stage keeps them. They are removed here, and the nets that they joined lose their wires.
-set before_chains [record_nets]
-puts "eco: chained rebuffer cells removed [remove_chained_rebuffers]"
-unroute_changed_nets $before_chains
 
 # Nets that the shift hold repair or the chain removal changed have lost their wires, and their extracted
 # parasitics no longer match their pins, so they are estimated again.
