@@ -13,16 +13,27 @@ set reports $build/reports
 # The removal comes before the estimates, since the repair stopped on an inconsistent parasitics state (EST-0104)
 # when it came after them.
 set before_chains [record_nets]
-puts "eco: chained rebuffer cells removed [remove_chained_rebuffers]"
+set chains_removed [remove_chained_rebuffers]
+puts "eco: chained rebuffer cells removed $chains_removed"
 unroute_changed_nets $before_chains
 
 # ESTIMATES
 # Incremental global routing of the nets that the repair changed aborted on a heap underflow in the router's 3D
 # maze (GRT-0183) in the middle of this repair in run eighth-rerun. The changed nets therefore take placement
 # estimates while the repair runs, and the global router sees them once, after legalisation.
+# The extraction still holds the removed cells and their output nets, so the reader's warnings that it cannot
+# find them (STA-1648 and STA-1650) are expected, and are suppressed while it reads.
 estimate_parasitics -placement
+if {$chains_removed} {
+  suppress_message STA 1648
+  suppress_message STA 1650
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/$::env(ECO_EXTRACT)_$corner.spef
+}
+if {$chains_removed} {
+  unsuppress_message STA 1648
+  unsuppress_message STA 1650
 }
 
 # Nets that the shift hold repair or the chain removal changed have lost their wires, and their extracted
