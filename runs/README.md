@@ -54,3 +54,5 @@
 | [tree-buf16](tenth_pass.rst) | f271ca3's tree stage on run ninth-pass's placed and repaired database (scratch, 3 threads) | tree | -0.186 after the tree | -0.4 | +0.079 after the tree (fast +0.051) | not routed | not routed | not measured | not measured |
 | [grid-tap](grid_em.rst) | grid of a6199ac laid over run tenth-eco's final database (scratch, 3 threads) | power and IR sign-off only | not timed | - | - | not routed | not run | as tenth-eco | as tenth-eco |
 | [tenth-pass](tenth_pass.rst) | bed3db0 (clean clone; moved to 2160080, pending rows only, during global routing; `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack, electrical) | -0.131 after placement repair, -0.186 after the tree, -0.573 at global route, -0.705 routed, -0.153 ECO estimate, -0.284 final (flow and sign-off) | -0.1, -0.4, -16.9, -19.3, -0.2, -3.7 | +0.079 after the tree (fast +0.051); final +0.226 (fast +0.046) | 0, wire 8.75 m | 0 router markers; routing check and DRC clean | 1,439,478 | 55.68% |
+| [eco-second](eleventh_pass.rst) | 7553908's second ECO pass on run tenth-pass's first ECO database (scratch, 3 threads) | second ECO pass, routed; not finished or signed off | -0.284 extracted, +0.043 repaired estimate | -3.6, 0.0 | +0.226 (fast +0.050) | as tenth-pass | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
+| [eleventh-pass](eleventh_pass.rst) | ef04d77 moved on to b973758 before placement repair, a04b5e5 before global route, 51199bb before the ECO and 24f1288 before the second ECO (clean clone; `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack) | -0.131 after placement repair, -0.186 after the tree, -1.605 at global route (rebuffer chains kept), -1.417 routed after the chains went, -0.326 after the first ECO, -0.048 second ECO estimate, -0.112 final (flow and sign-off) | -0.1, -0.4, -38.1, -29.9, -2.0, -0.05, -0.25 | +0.079 after the tree (fast +0.051); final +0.204 (fast +0.050); shift -0.019 fast | 0, wire 8.75 m | 0 router markers; routing check and DRC clean | 1,441,552 | 55.73% |
