@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![final layout, run tenth-pass](runs/tenth_pass/tenth_pass.png)
+![final layout, run eleventh-pass](runs/eleventh_pass/eleventh_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -18,47 +18,42 @@ with the pin order and the grid's current tables beside them.
 
 ## State
 
-The block is **not signed off**. The latest whole run is run tenth-pass
-(runs/tenth_pass.rst): `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
-in a clean clone of commit bed3db0, through every stage, the ECO included,
-and the whole sign-off. Its verdict is SIGNOFF OPEN: every check passes
-but slack and electrical, which fail only under their rows in
-signoff/pending.
-Bench, coverage, mutants, equivalence, netlist simulation with memory
-BIST, crossings, power, IR, grid, antenna, routing, corners and the
-constraint checks pass, and so do LVS and the goals. Hold, recovery and the
-2.5 ns reset bound are met at every corner in both modes, and clock
-insertion is within 3.0 ns (2.728 ns). What is open, all in signoff/pending:
+The block is **not signed off**. The latest whole run is run eleventh-pass
+(runs/eleventh_pass.rst): `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
+in a clean clone of ef04d77, moved on to the fixes of this run before the
+stages that they touch, through every stage, both ECO passes included, and
+the whole sign-off. Its verdict is SIGNOFF OPEN: 27 checks pass, DRC, LVS,
+routing and electrical among them, and slack fails only under its row in
+signoff/pending. Electrical, IR, the grid's electromigration and clock
+insertion now pass.
+What is open, all in signoff/pending:
 
-- setup -0.284 ns at the slow corner in func (33 of 20,584 endpoints, TNS
-  -3.668 ns), into the map banks' BIST compare registers;
-- load on 1 pin (a fanout buffer at 311.6 fF against 300 fF), and fanout 9
-  against 8 on 3 clock tree buffers, which 356841a fixes in the tree stage
-  (checked at the tree stage, not yet run through);
-- the paths from the reset copies into the clock gates' enables, -1.520 ns
-  with the tree's clocks propagated;
-- grid electromigration at 1.25 times peak: Metal5 1.235 times 60% of the
-  LEF's limit on 2 segments of u_state0's strap at the north-west tap, and
-  Metal1 1.001 on 2 segments. The grid of a6199ac brings Metal5 to 0.943 when
-  laid over run tenth-eco's routing, and has not been routed;
-- utilisation, 55.68% against 52%.
+- setup -0.112 ns at the slow corner in func (6 of 20,584 endpoints, TNS
+  -0.249 ns), in the integrators, the interpolator and a BIST compare
+  register;
+- hold -0.019 ns at the fast corner in shift, on one scan input path that
+  the ECO's shift stage had met before the func passes (cause not traced);
+- the paths from the reset copies into the clock gates' enables, -0.392 ns
+  with the tree's clocks propagated (run tenth-pass -1.520 ns);
+- utilisation, 55.73% against 52%.
 
-Release 1.0 (doc/release.rst) went out from run ninth-pass, and
-doc/integration.rst, doc/pin_order.csv and doc/em_ir_report.rst still
-describe that run. runs/signoff.csv holds run tenth-pass's figures. Against
-run ninth-pass (d097f38, setup -0.451 ns, DRC and routing failing at the
-clock trunk, 15 electrical pins, clock insertion 3.336 ns), these changes
-made the difference:
+Release 1.0 (doc/release.rst) went out from run ninth-pass. The integration
+notes, the pin order and the electromigration and drop report now describe
+run eleventh-pass, and runs/signoff.csv holds its figures. Against run
+tenth-pass (bed3db0, setup -0.284 ns, 1 load pin and 3 tree buffers over
+their limits, Metal5 at 1.235 times the derated limit), these changes made
+the difference:
 
-- while the ECO routes with the trunks' wires FIXED, their wide segments
-  are obstructions of their drawn size, because the router reads a fixed
-  wire at its layer's default width (3400bca; runs/tenth_eco.rst, run
-  tenth-eco, where DRC and the routing check came clean);
-- the ECO repairs loads and slews from the extracted block's reports, with
-  a 5% margin, and buffers gates that drive a long wire on a path still
-  short (3400bca, 3e14c53, bfe4e1f);
-- the clock tree's inner levels are buf_16 every 500 um, and far leaf
-  buffers move to a nearer branch (f271ca3).
+- the register paths into the clock gates' enables are bounded at 5.6 ns
+  while setup is repaired after the tree, at global route and in the ECO,
+  so that the clears that reach them through the reset copies' trees keep
+  their cycle (b973758);
+- a second ECO pass repairs on the extraction of the first pass's wires
+  (7553908), and the ECO removes the rebuffer chains that global routing's
+  repair leaves, by hand, since the tool's buffer removal crashed in the
+  global router (3ee3d5d, 51199bb, 24f1288);
+- the tree's leaf moves stop at 8 loads (356841a), and u_state0's straps are
+  6 um wide beside the north-west tap (a6199ac).
 
 RTL freeze was declared at commit 8fe54dd, and every later RTL change
 carries a reason from a report, a review or a failing test. Synthesis of
@@ -70,7 +65,7 @@ runs/booth.rst). The outline is fixed at 2341.44 x 2336.04 um
 
 ## Targets
 
-Figures are from run tenth-pass (bed3db0) unless a row says otherwise.
+Figures are from run eleventh-pass (ef04d77 moved on to 24f1288) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -84,22 +79,22 @@ Figures are from run tenth-pass (bed3db0) unless a row says otherwise.
 | Coverage, lines and branches | 90% each | 99.5% and 98.7% | sign-off coverage |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,281 | synthesis of f406681 (runs/carry_save.rst); sign-off size passes |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.284 ns, TNS -3.668 ns (33 of 20,584 endpoints) | sign-off slack |
-| Hold, both corners, both modes | 0 | met (+0.046 ns at the fast corner) | sign-off slack |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.112 ns, TNS -0.249 ns (6 of 20,584 endpoints) | sign-off slack |
+| Hold, both corners, both modes | 0 | func met (+0.050 ns at the fast corner); shift -0.019 ns at the fast corner on 1 endpoint | sign-off slack |
 | Reset bound (2.5 ns) | 0 | met | sign-off slack |
-| Clock insertion delay | at most 3.0 ns | 2.728 ns, skew 0.739 ns; SRAM clock pins up to 2.531 ns, on the final SPEF at the slow corner (run ninth-pass: 3.336 ns) | own script |
+| Clock insertion delay | at most 3.0 ns | 2.748 ns, skew 0.765 ns; SRAM clock pins up to 2.540 ns, on the final SPEF at the slow corner | own script |
 | Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off clocks |
-| Reset to SRAM and clock gate enable paths | 0 | -1.520 ns over 104 pins with the tree's clocks propagated, into the integrator's clock gate enable | own script |
-| Slew, capacitance and fanout | within each limit | slew within; capacitance 1 pin over (311.6 fF against 300 fF); fanout 9 against 8 on 3 clock tree buffers | sign-off electrical |
+| Reset to SRAM and clock gate enable paths | 0 | -0.392 ns over 104 pins with the tree's clocks propagated, into the interpolator's clock gate enable (run tenth-pass -1.520 ns) | own script |
+| Slew, capacitance and fanout | within each limit | within | sign-off electrical |
 | Global route overflow | 0 | 0, 8.75 m of wire | global route |
-| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after the ECO; the sign-off's routing check passes | router; sign-off routing |
+| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after each ECO pass; the sign-off's routing check passes | router; sign-off routing |
 | DRC on GDS | 0, no waiver | clean | sign-off DRC |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off LVS |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.26%, VSS 1.41% | own script on the sign-off run's files |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal5 up to 1.235 times (2 segments, at the north-west tap), Metal1 1.001 (2 segments); vias and TopMetal1 within; clock trunks at most 0.124; the grid of a6199ac gives Metal5 0.943 over run tenth-eco's routing, not yet routed | own script |
-| Utilisation over the L | 52% | 55.68% on the fixed outline | own script |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.25%, VSS 1.41% | own script on the sign-off run's files |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | within: Metal5 up to 0.939 times (u_state0's strap at the north-west tap), Metal1 0.949; vias and TopMetal1 within; clock trunks at most 0.124 | own script |
+| Utilisation over the L | 52% | 55.73% on the fixed outline | own script |
 
-Surviving mutants (draw of commit 0f3317a, the same in run tenth-pass). Six survive. Five are judged
+Surviving mutants (draw of commit 0f3317a, the same in run eleventh-pass). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
 
 - bit 11 of an inner entry of the integrator's new exhaust pressure chain,
