@@ -4,9 +4,10 @@ Cubeb-MVEM integration notes
 ``mvem`` is one flat hard block in IHP SG13G2 on an L-shaped outline, with
 14 SRAMs, a core clock of 133 MHz and a register ring on its own clock. These
 notes give the chip team what it needs to place, supply, time and test the
-block. The figures come from run ninth-pass (commit d097f38) and its final
-database, unless a row or sentence names another run. The block is not
-signed off. Its sign-off fails, and the open items are listed at the end.
+block. The figures come from run eleventh-pass and its final database,
+unless a row or sentence names another run. The block is not signed off.
+Its sign-off is open on setup and shift hold, and the open items are listed
+at the end.
 
 Outline and keep-outs
 ---------------------
@@ -61,7 +62,7 @@ Instance         Name   Orient  Lower left (um)     Pins
 The channel between the map rows is 250 um tall (y 351.32 to 601.32 um).
 The state banks face a channel of 130 um between them (y 1958.07 to
 2088.07 um), which is open only toward the notch. S0 was turned pins up in
-this run, so that the state word register and each bank's BIST compare
+run ninth-pass, so that the state word register and each bank's BIST compare
 registers, which global placement fixes at the data pins, sit between the
 two banks.
 
@@ -87,11 +88,11 @@ TopMetal2         not used; left to the chip's rails
 Each Metal5 strap lies midway between two rails, so a pair repeats every
 four rows. The rails join the narrow TopMetal1 straps through via stacks.
 Under the six wide TopMetal1 straps (the west feeder and the south tap
-pairs) the grid stage removes those stacks, 5,710 vias in run ninth-pass,
+pairs) the grid stage removes those stacks, 5,710 vias in run eleventh-pass,
 so the rails there are fed from the narrow straps on either side.
 
 The grid also leaves out the stacks within 30 um of either end of a channel
-between two macros, 920 vias in 12 zones in this run. A stack's pads take
+between two macros, 920 vias in 12 zones in run eleventh-pass. A stack's pads take
 two or three of every nine Metal3 and Metal5 tracks, and the channels'
 wires are densest where they pass the macros' ends. The rails in an end
 zone are fed from the straps further into the channel.
@@ -104,7 +105,7 @@ the notch, and is drawn 1 um deep from its edge. Each pin centre lies on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3), so pins
 set 2 um apart sit 1.92 or 2.40 um apart on Metal2 and 1.68 or 2.10 um
 apart on Metal3. The pin order, with each port's edge, layer, centre and
-place along the edge, is generated from run ninth-pass's final database
+place along the edge, is generated from run eleventh-pass's final database
 by ``make pin-order`` into doc/pin_order.csv. The script fails if a port of
 the interface document is missing or on the wrong edge. The spans below are
 pin centres.
@@ -127,36 +128,36 @@ Supply taps
 The chip's TopMetal2 rails drop onto ten TopMetal1 pads of 14 x 20 um, five
 a rail, which are the block's only supply pins. Three sit on the west feeder
 at 1/6, 1/2 and 5/6 of the height and two on the south edge at 1/4 and 3/4
-of the width. The pad centres below are those of run ninth-pass's grid
+of the width. The pad centres below are those of run eleventh-pass's grid
 stage, and the sign-off's IR sources match them.
 
 The currents are each tap's share at the peak workload (the bench's surge
-window from 71,096 to 74,936 ns, 194.4 mW at the typical corner), from the
-IR files of run ninth-pass's whole sign-off. The power run reads only the
+window from 71,096 to 74,936 ns, 193.6 mW at the typical corner), from the
+IR files of run eleventh-pass's whole sign-off. The power run reads only the
 SRAMs' typical Liberty, which gave them 20.7 mW, so every current and drop
 here is an estimate in that share.
 
 ====  =====  ================  ============  ==============  ==============
 Rail  Edge   Pad centre (um)   At peak (mA)  At 1.25 x (mA)  TopMetal2 (um)
 ====  =====  ================  ============  ==============  ==============
-VDD   west   (11.80, 389.34)   18.43         23.04           2.40
-VDD   west   (11.80, 1168.02)  33.91         42.38           4.41
-VDD   west   (11.80, 1946.70)  49.28         61.60           6.42
-VDD   south  (576.36, 10.00)   26.05         32.56           3.39
-VDD   south  (1747.08, 10.00)  34.36         42.95           4.47
-VSS   west   (29.80, 389.34)   20.21         25.27           2.63
-VSS   west   (29.80, 1168.02)  35.21         44.02           4.59
-VSS   west   (29.80, 1946.70)  46.43         58.04           6.05
-VSS   south  (594.36, 10.00)   24.05         30.06           3.13
-VSS   south  (1765.08, 10.00)  36.13         45.16           4.70
+VDD   west   (11.80, 389.34)   18.28         22.85           2.38
+VDD   west   (11.80, 1168.02)  33.53         41.91           4.37
+VDD   west   (11.80, 1946.70)  49.39         61.74           6.43
+VDD   south  (576.36, 10.00)   25.86         32.32           3.37
+VDD   south  (1747.08, 10.00)  34.27         42.84           4.46
+VSS   west   (29.80, 389.34)   20.05         25.06           2.61
+VSS   west   (29.80, 1168.02)  34.90         43.62           4.54
+VSS   west   (29.80, 1946.70)  46.43         58.03           6.05
+VSS   south  (594.36, 10.00)   23.90         29.88           3.11
+VSS   south  (1765.08, 10.00)  36.05         45.06           4.69
 ====  =====  ================  ============  ==============  ==============
 
 The last column is the least TopMetal2 width that carries the tap's own
 current at 1.25 x peak within 60% of the LEF's DC limit (16 mA/um). A rail
 that feeds several taps in series must carry their sum. The TopVia2 array
 on each pad needs 4 to 11 cuts at the same derating (10 mA a cut), and a pad
-holds several times that number. Each rail draws 162.0 mA at peak, and the
-north-west taps carry 30.5% (VDD) and 28.7% (VSS) of it. The per-layer
+holds several times that number. Each rail draws 161.3 mA at peak, and the
+north-west taps carry 30.6% (VDD) and 28.7% (VSS) of it. The per-layer
 tables and the clock trunks are in the electromigration and static drop
 report (``make em-ir-report``).
 
@@ -166,13 +167,13 @@ IR budget
 Drops add down the hierarchy, so the chip's budget must hold the block's
 share as well as its own rails. The block is given 2% of 1.2 V per rail at
 1.25 x peak (24.0 mV), which is 1.6% at peak. The drops below are run
-ninth-pass's, from the same IR files.
+eleventh-pass's, from the same IR files.
 
 ====  =================  =====================  =====================
 Rail  Drop at peak       Drop at 1.25 x peak    Share of its 2% used
 ====  =================  =====================  =====================
-VDD   12.18 mV (1.02%)   15.23 mV (1.27%)       63%
-VSS   12.64 mV (1.05%)   15.80 mV (1.32%)       66%
+VDD   12.03 mV (1.00%)   15.04 mV (1.25%)       63%
+VSS   13.53 mV (1.13%)   16.91 mV (1.41%)       70%
 ====  =================  =====================  =====================
 
 The solver held every tap at exactly the rail voltage. Any difference
@@ -199,37 +200,32 @@ corner takes it with the wire capacitance scaled (1.12 slow, 0.88 fast):
 =========  ======================  ================  =========
 Clock      Corner                  Latency (ns)      Skew (ns)
 =========  ======================  ================  =========
-clk        slow (1.08 V, 125 C)    2.18 to 3.34      1.16
-clk        fast (1.32 V, -40 C)    0.92 to 1.52      0.61
-ring_clk   slow                    1.53 to 2.33      0.80
-ring_clk   fast                    0.65 to 1.04      0.38
+clk        slow (1.08 V, 125 C)    1.79 to 2.75      0.95
+clk        fast (1.32 V, -40 C)    0.77 to 1.33      0.56
+ring_clk   slow                    1.11 to 1.87      0.76
+ring_clk   fast                    0.51 to 0.98      0.47
 =========  ======================  ================  =========
 
-The clk insertion delay of 3.34 ns at the slow corner is over the
-specification's 3.0 ns limit (Floorplan section). On the tree stage's
-placement estimate it was 2.36 ns, and on the global routes 2.74 ns. The
-project's own clock tree check (``make check-clock-tree``) on the final
-database and its slow SPEF fails. 391 of 9,414 clk register sinks are over
-3.0 ns, the latest at 3.336 ns, with a skew of 0.930 ns. Of the late
-registers, 238 are the interpolator's, 111 the integrators', 18 the
-sequencer's, 11 the map index's and 13 are BIST compare registers of S0.
-The SRAM clock pins lie between 2.624 and 3.094 ns, and those of S0, T1,
-T2 and T3 are over the limit (3.015 to 3.094 ns). ring_clk's registers
-reach 2.327 ns.
+The clk insertion delay of 2.75 ns at the slow corner is within the
+specification's 3.0 ns limit (Floorplan section). The project's own clock
+tree check (``make check-clock-tree``) on the final database and its slow
+SPEF passes. The clk register sinks lie between 1.983 and 2.748 ns (skew
+0.765 ns), the SRAM clock pins between 2.252 and 2.540 ns, and ring_clk's
+registers between 1.225 and 1.871 ns.
 
 The timing views carry the tree's latency in their arcs and give it as
 clock tree paths, with the source latency left to the chip. The figures
-below are for the rising clock edge:
+below span both edges and every input slew of the views' tables:
 
 =========  ======  ==================  ==================
 Clock      Corner  Min tree path (ns)  Max tree path (ns)
 =========  ======  ==================  ==================
-clk        slow    2.09                2.97
-clk        fast    0.91                1.40
-clk        typ     1.33                1.98
-ring_clk   slow    1.17                1.78
-ring_clk   fast    0.57                0.87
-ring_clk   typ     0.80                1.20
+clk        slow    1.64 to 1.68        2.36 to 2.40
+clk        fast    0.74 to 0.75        1.19 to 1.20
+clk        typ     1.07 to 1.09        1.63 to 1.65
+ring_clk   slow    0.90                1.51
+ring_clk   fast    0.46                0.85 to 0.86
+ring_clk   typ     0.62 to 0.63        1.11
 =========  ======  ==================  ==================
 
 The block's port budgets (3.0 ns on the host streams, 4.1 ns on
@@ -237,11 +233,11 @@ The block's port budgets (3.0 ns on the host streams, 4.1 ns on
 ports) count from the mean arrival of the block's own tree, so the chip's
 launching and capturing registers must see the clock at about that latency.
 The project's view wrapper gives the block its clocks with no latency of
-their own. On run ninth-pass's views it misses hold at every functional
-input at the fast corner, and at all but ``ring_shift`` at the slow and
-typical corners, by as much as 1.865 ns slow, 0.831 ns fast and 1.204 ns
-typical. This is of the order of the tree's minimum path and shows the
-size of the balancing the chip's tree must do.
+their own. On run eleventh-pass's views (``make check-views``) its worst
+hold slack at the ports is -1.493 ns slow, -0.755 ns fast and -1.011 ns
+typical, of the order of the tree's minimum path, which shows the size of
+the balancing the chip's tree must do. Its worst setup slack is -0.354 ns
+slow, for the same reason.
 
 Note that the timing views must be used with propagated clocks. With ideal
 clocks OpenSTA takes the clock tree paths back out of every arc, and the
@@ -292,10 +288,10 @@ Full scan uses eight chains. Chains 0 to 6 run on clk and hold 1,344 or
 1,345 flops each (chain 3 has 1,344), and chain 7 runs on ring_clk with
 148 flops, 9,562 in all. These lengths are those of the scan stage, and a
 trace of the final database from each ``scan_in`` port gives the same.
-The final netlist holds 9,562 scan flops (9,083 ``sdfrbpq_1`` and 479
+The final netlist holds 9,562 scan flops (9,094 ``sdfrbpq_1`` and 468
 ``sdfrbpq_2``). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks or ends on a synchroniser's first stage. The project's
-scan flush (``make check-scan``) on run ninth-pass's final database shifted
+scan flush (``make check-scan``) on run eleventh-pass's final database shifted
 patterns through all eight chains with 0 bits wrong.
 
 Memory BIST runs in func mode. It starts when the ring loads the hold rank
@@ -303,7 +299,7 @@ with ``bist_run`` (bit 132) set, runs March C- on all 14 SRAMs, and reports
 ``bist_done``, ``bist_fail`` and one fail bit per SRAM in the status
 snapshot. It leaves every SRAM cleared, so the maps, tables and state must
 be loaded again. The sign-off's netlist simulation passed 24 of 24 runs
-on run ninth-pass's synthesised and final netlists, BIST included.
+on run eleventh-pass's synthesised and final netlists, BIST included.
 
 Register ring
 -------------
@@ -352,13 +348,11 @@ scales its own.
 What was run
 ------------
 
-Run ninth-pass was made in a clean clone with ``make signoff
-NUM_CORES=12 SIGNOFF_FLAGS=--record``. A first start of the clone at commit
-d0593d8 was stopped in the shift hold stage. The clone was then brought to
-commit d097f38, and the run kept the stages from synthesis to placement
-repair, whose inputs had not changed, and ran every stage from the clock
-tree on, the ECO included. Its views were written by the flow's own
-finish, views and GDS stages, as the 6_final files of its build folder, and
+Run eleventh-pass was made in a clean clone with ``make signoff
+NUM_CORES=12 SIGNOFF_FLAGS=--record``, started at commit ef04d77 and moved
+on to the fixes of that run before the stages that they touch, as its
+record in runs/ lists. Its views were written by the flow's own finish,
+views and GDS stages, as the 6_final files of its build folder, and
 ``make handoff`` copies them under the names in the table above. We read
 the outline, the notch, the SRAMs and the pins above from the final
 database, the abstract and the GDS themselves.
@@ -368,9 +362,9 @@ views: the abstract's 213 pins against the database, the Liberty as a
 black box at three corners, each SPEF on the final database, both SDC
 files with the netlist, and the GDS's top cell, SRAM masters and notch.
 Its fault cases (``make check-views-fault``) were not run on these views.
-The finish stage itself reports setup at -0.451 ns (TNS -5.619 ns) and hold
-at +0.168 ns at the slow corner, and setup at +1.474 ns and hold at
-+0.041 ns at the fast corner, in func mode on its own extraction. Not run
+The finish stage itself reports setup at -0.112 ns (TNS -0.248 ns) and hold
+at +0.204 ns at the slow corner, and setup at +1.492 ns and hold at
++0.050 ns at the fast corner, in func mode on its own extraction. Not run
 on these views: a chip-level placement and route against the abstract, a
 merge of the GDS into a chip, and timing of the shift mode at the chip
 level.
@@ -378,41 +372,25 @@ level.
 Open items
 ----------
 
-The sign-off verdict of run ninth-pass is SIGNOFF FAIL, with routing and
-DRC failed and slack and electrical open. LVS, antenna, IR, clocks and
-every functional check pass. Hold is met at every corner in both modes
-(+0.041 ns at the fast corner), and the 2.5 ns reset bound is met by
-0.070 ns. Four of the project's own checks, which ``make signoff`` runs on
-the final database after the sign-off, also fail. The sign-off still
-shows its pending rows for slack and electrical, which describe run
-seventh-pass, and the figures below are this run's.
+The sign-off verdict of run eleventh-pass is SIGNOFF OPEN, with slack open
+under its pending row and 27 checks passed, DRC, LVS, routing, antenna,
+electrical, IR, clocks and every functional check among them. Func hold is
+met at every corner (+0.050 ns at the fast corner), and so are recovery and
+the 2.5 ns reset bound. Two of the project's own checks, which ``make
+signoff`` runs on the final database after the sign-off, also fail.
 
 ==================  =======  ===========================================================
-Check               Result   Figure (run ninth-pass)
+Check               Result   Figure (run eleventh-pass)
 ==================  =======  ===========================================================
-routing             fail     3 Metal4 spacing markers between the clk trunk
-                             (``net46485``, rule ``clock_trunk``) and the signal net
-                             ``net48952`` at x 724.03, y 1057.56 to 1058.40 um; the
-                             router itself reported 0 markers
-drc                 fail     M4.b and M4.e, one each at (724.03, 1057.98), the same
-                             place; density was not checked
-slack               open     setup -0.451 ns at the slow corner in func, 67 of 20,584
-                             endpoints (TNS -5.886 ns), from ``u_seq.state_word[57]``
-                             to ``u_mapidx.speed_high[22]``
-electrical          open     at the slow corner, slew on 3 pins
-                             (``u_state0.sram/A_DIN[46]`` 0.728 ns against 0.595 ns)
-                             and capacitance on 12 (``_241750_/Y`` 328 fF against
-                             300 fF); the same slew pin is over at the typical and
-                             fast corners
-check-power-final   fail     Metal5 up to 1.243 times 60% of the LEF's limit at
-                             1.25 x peak on 3 segments at the north-west VDD tap
-                             (18.1, 1940.5); every other layer and the clock trunks
-                             within, Metal1 at 0.863
-check-clock-tree    fail     clk insertion up to 3.336 ns on 391 of 9,414 register
-                             sinks and up to 3.094 ns at four SRAMs' clock pins,
-                             against 3.0 ns
-check-reset-paths   fail     -0.112 ns from ``u_mbist_reset.copy`` to
-                             ``u_state1.sram/A_BIST_MEN``
-check-utilisation   fail     55.74% over the L against 52% (1,442,152 um2 of cells
+slack               open     setup -0.112 ns at the slow corner in func, 6 of 20,584
+                             endpoints (TNS -0.249 ns), from
+                             ``u_integ.exponent_y_low[5]`` to
+                             ``u_integ.exponent_low[14]``; hold -0.019 ns at the fast
+                             corner in shift, from ``scan_in[4]`` into
+                             ``u_cmap2.bit_mismatch[11]``
+check-reset-paths   fail     -0.392 ns from ``u_interp_reset.copy`` through the clear
+                             of ``u_interp.turbine_stage[13]`` to ``u_interp_gate``'s
+                             enable
+check-utilisation   fail     55.73% over the L against 52% (1,441,552 um2 of cells
                              and 780,223 um2 of SRAMs)
 ==================  =======  ===========================================================
