@@ -40,18 +40,18 @@ Number formats
 
 Every stored quantity is a 16-bit field. The formats are:
 
-================  ===========  ======================================================
-Quantity          Format       Meaning of one
-================  ===========  ======================================================
-pressure          Q4.12        1 bar is 4096
-pressure ratio    Q4.12        1.0 is 4096
-1/p_boost         Q2.14        1/bar is 16384
-shaft speed       unsigned     normalized, full scale 65535
-flow              unsigned     normalized, full scale 65535
-gains, factors    Q1.15        1.0 is 32768
-flow function     Q0.16        1.0 is 65536
-grid fraction     signed Q5.10 one grid cell is 1024, held to [-8192, 8191]
-================  ===========  ======================================================
+================  ============  ======================================================
+Quantity          Format        Meaning of one
+================  ============  ======================================================
+pressure          Q4.12         1 bar is 4096
+pressure ratio    Q4.12         1.0 is 4096
+1/p_boost         Q2.14         1/bar is 16384
+shaft speed       unsigned      normalized, full scale 65535
+flow              unsigned      normalized, full scale 65535
+gains, factors    Q1.15         1.0 is 32768
+flow function     Q0.16         1.0 is 65536
+grid fraction     signed Q5.10  one grid cell is 1024, held to [-8192, 8191]
+================  ============  ======================================================
 
 In the equations, ``>>`` is an arithmetic shift right of the exact product
 (so it rounds toward minus infinity), ``sat(x)`` limits x to [0, 65535] and
