@@ -241,6 +241,10 @@ handoff             pass                            pass
 check-views         pass                            pass
 ==================  ==============================  ==============================
 
+The make itself then ran the same checks again in order after the sign-off
+and ended with ``signoff: 9 passed, 2 failed`` (check-reset-paths and
+check-utilisation).
+
 The reset path still misses at ``u_interp_gate``. An and4_2 drives 0.28 pF
 into a nand4_1 (0.98 ns), and the nand4_1 takes 1.10 ns, on the clear of
 ``u_interp.turbine_stage[13]``. Both ECO passes repair setup by sizing and
