@@ -51,6 +51,13 @@ report_stage_timing ${stage}_before
 set heavy_nets [heavy_nets $::env(ECO_WIRE_LOAD)]
 puts "eco: nets of $::env(ECO_WIRE_LOAD) pF or more [dict size $heavy_nets]"
 set reset_wires [reset_enable_long_wires $::env(ECO_WIRE_REACH) $heavy_nets $::env(ECO_SETUP_MARGIN)]
+
+# The heavy loads on paths that the extraction puts under the margin are taken too. In run twelfth-pass the
+# integrator's a21oi_2 drove 0.17 pF on a path that the repair's estimates read above the margin, and that ended
+# 0.06 ns below zero.
+set extracted_paths [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(ECO_SETUP_MARGIN)]
+set extracted_wires [long_wire_pins $::env(ECO_WIRE_REACH) $heavy_nets {} $extracted_paths]
+puts "eco: gates with a heavy load on an extracted path below the margin [llength $extracted_wires]"
 set cells [record_cells]
 set nets [record_nets]
 
@@ -76,12 +83,13 @@ repair_electrical -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MA
 puts "eco: pins over a limit on their routed wires [repair_routed_loads $::env(ECO_LOAD_BUFFER) $::env(ECO_LOAD_MARGIN)]"
 
 # LONG WIRES
-# Heavy loads are buffered on paths under the setup margin, because in run twelfth-pass the worst path's estimate
-# read above zero after the second pass, and its extraction 0.06 ns below. A far next pin counts only on a path
-# under zero, where the distance rule had served before. The gates found on the reset paths before the repair get
-# their buffers here too.
+# Heavy loads are buffered on paths under the setup margin, read on the repair's estimates here and on the
+# extraction before it. A far next pin counts only on a path under zero after the repair, where the distance rule
+# had served before. The gates found on the reset paths before the repair get their buffers here too.
 set short_paths [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(ECO_SETUP_MARGIN)]
 set long_wires [long_wire_pins $::env(ECO_WIRE_REACH) $heavy_nets 0 $short_paths]
+set long_wires [lsort -unique [concat $long_wires $extracted_wires]]
+set reset_wires [lmap pin $reset_wires {expr {$pin in $long_wires ? [continue] : $pin}}]
 puts "eco: gates with a long wire on a short path buffered [buffer_long_wires $::env(ECO_LOAD_BUFFER) $long_wires]"
 puts "eco: gates with a long wire on a reset path buffered [buffer_long_wires $::env(ECO_LOAD_BUFFER) $reset_wires]"
 

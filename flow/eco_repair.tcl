@@ -207,14 +207,14 @@ proc size_up {inst} {
 # u_tmap3.bit_mismatch[21] in run ninth-pass, and an a221oi_1 0.63 ns on the path from res_ready in run tenth-eco).
 # A gate on one of the given paths gets a buffer beside it when it is of strength 1 or 2 and drives one of the given
 # heavy nets, or when the path is under the given slack in ns and the next pin on the path is beyond the reach in
-# um. The load catches a gate whose far pin is off the path: in run eleventh-pass the worst
+# um. An empty slack leaves the reach out. The load catches a gate whose far pin is off the path: in run eleventh-pass the worst
 # path's a21oi_2 drove a near pin on the path and a far one off it (0.18 pF, 0.94 ns).
 # The pins are collected before any buffer goes in, since an edit leaves the timer's paths stale.
 proc long_wire_pins {reach heavy_nets far_slack paths} {
   set reach [expr {$reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set pins {}
   foreach path $paths {
-    set short [expr {[sta::time_sta_ui [$path slack]] < $far_slack}]
+    set short [expr {$far_slack ne "" && [sta::time_sta_ui [$path slack]] < $far_slack}]
     set path_pins [lreverse [[$path path] pins]]
     foreach pin [lrange $path_pins 0 end-1] next [lrange $path_pins 1 end] {
       set cell [get_cells -quiet -of_objects $pin]
