@@ -42,6 +42,13 @@ foreach net [$block getNets] {
   est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
 report_stage_timing ${stage}_before
+set cells [record_cells]
+set nets [record_nets]
+
+# FAR REGISTERS
+set late_paths [short_paths $::env(ECO_SETUP_MARGIN)]
+puts "eco: registers moved beside their data drivers [move_far_registers $::env(ECO_MOVE_REACH) \
+  $::env(ECO_MOVE_LIMIT) $::env(ECO_MOVE_COST) $late_paths]"
 
 # HEAVY LOADS
 # The repair estimates again every net that it touches, and in run twelfth-pass the second pass then read 0.09 pF
@@ -55,11 +62,10 @@ set reset_wires [reset_enable_long_wires $::env(ECO_WIRE_REACH) $heavy_nets $::e
 # The heavy loads on paths that the extraction puts under the margin are taken too. In run twelfth-pass the
 # integrator's a21oi_2 drove 0.17 pF on a path that the repair's estimates read above the margin, and that ended
 # 0.06 ns below zero.
-set extracted_paths [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(ECO_SETUP_MARGIN)]
+set extracted_paths [short_paths $::env(ECO_SETUP_MARGIN)]
 set extracted_wires [long_wire_pins $::env(ECO_WIRE_REACH) $heavy_nets {} $extracted_paths]
 puts "eco: gates with a heavy load on an extracted path below the margin [llength $extracted_wires]"
-set cells [record_cells]
-set nets [record_nets]
+set wide_nets [wide_wire_nets $::env(ECO_WIDE_LENGTH) $::env(ECO_WIDE_STRENGTH) $extracted_paths]
 
 # ELECTRICAL
 # Slew and load are repaired again on the extracted wires, since global routing's estimate left SRAM pins and the
@@ -86,12 +92,16 @@ puts "eco: pins over a limit on their routed wires [repair_routed_loads $::env(E
 # Heavy loads are buffered on paths under the setup margin, read on the repair's estimates here and on the
 # extraction before it. A far next pin counts only on a path under zero after the repair, where the distance rule
 # had served before. The gates found on the reset paths before the repair get their buffers here too.
-set short_paths [find_timing_paths -path_delay max -group_path_count 200 -slack_max $::env(ECO_SETUP_MARGIN)]
+set short_paths [short_paths $::env(ECO_SETUP_MARGIN)]
 set long_wires [long_wire_pins $::env(ECO_WIRE_REACH) $heavy_nets 0 $short_paths]
 set long_wires [lsort -unique [concat $long_wires $extracted_wires]]
 set reset_wires [lmap pin $reset_wires {expr {$pin in $long_wires ? [continue] : $pin}}]
 puts "eco: gates with a long wire on a short path buffered [buffer_long_wires $::env(ECO_LOAD_BUFFER) $long_wires]"
 puts "eco: gates with a long wire on a reset path buffered [buffer_long_wires $::env(ECO_LOAD_BUFFER) $reset_wires]"
+
+# WIDE WIRES
+puts "eco: long wires from strong drivers on extracted paths under zero widened [widen_nets wide_signal \
+  $::env(ECO_WIDE_WIDTH) $wide_nets]"
 
 # LEGALISATION
 legalise_repaired $cells

@@ -22,9 +22,9 @@ proc route_eco_stage {stage} {
   global_connect
   check_placement -verbose
   unmark_congested_guides
-  puts "eco: trunk nets with fixed wires [set_trunk_wire_type FIXED]"
+  puts "eco: trunk and wide nets with fixed wires [set_trunk_wire_type FIXED]"
   set trunk_obstructions [add_trunk_obstructions]
-  puts "eco: trunk segments drawn as obstructions [llength $trunk_obstructions]"
+  puts "eco: wide segments drawn as obstructions [llength $trunk_obstructions]"
   set drc_report $::build/reports/${stage}_drc.rpt
   set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -or_seed $::env(OR_SEED) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -236,6 +236,15 @@ proc long_wire_pins {reach heavy_nets far_slack paths} {
   return [lsort -unique $pins]
 }
 
+# Paths under the given slack in ns, up to ten into each endpoint. An interpolator lane's endpoint is reached
+# through parallel paths with a weak gate on each. In run eco-heavy the worst path into near_step_high[15] after
+# the second pass ran through an o21ai_1 driving 0.062 pF, which the extraction had put on none of the first three
+# paths into that endpoint.
+proc short_paths {margin} {
+  return [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 10 -unique_paths_to_endpoint \
+    -slack_max $margin]
+}
+
 # Signal nets that carry at least the given load in pF at the slow corner. They are taken from the extraction before
 # the repair, because the repair estimates again every net that it touches. In run twelfth-pass the second pass
 # then read 0.09 pF on the and4_2 whose routed net carried 0.31 pF.
@@ -250,6 +259,126 @@ proc heavy_nets {load} {
     }
   }
   return $nets
+}
+
+# FAR REGISTERS
+# A register whose data arrives late over a long wire from its driver is moved beside that driver, when it moves
+# between the given distances in um and its outputs have the given slack in ns for every mm moved. In run
+# thirteenth-pass the T3 map's compare register for data bit 19 sat 470 um from the buf_16 that drove it, and took
+# 0.21 ns of wire and a 0.41 ns slew into its data pin (-0.133 ns). Moved beside the buffer in run eco-moved, it met
+# setup by 0.39 ns. A register moved 1,067 um in that run stretched its clock wire to a 0.60 ns slew and its output
+# to 0.46 pF, and the multiplier operand after it fell to -0.57 ns. The moved registers' nets are estimated again
+# until the ECO routes them.
+proc move_far_registers {reach limit cost paths} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set candidates [dict create]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set cell [get_cells -of_objects $end]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $candidates $inst] || [get_name $end] ne "D" || ![string match sg13g2_*df* [get_property $cell ref_name]]
+        || [$inst getPlacementStatus] ne "PLACED"} continue
+    set driver [lindex [[$path path] pins] 1]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    lassign [[sta::sta_to_db_pin $end] getAvgXY] found end_x end_y
+    set distance [expr {(abs($x - $end_x) + abs($y - $end_y)) / double($units)}]
+    if {$distance >= $reach && $distance <= $limit} {
+      dict set candidates $inst [list $cell $x $y $distance [get_full_name $driver]]
+    }
+  }
+
+  # The output paths are searched only after the given paths are read, because a search frees the paths of the
+  # one before it. Every search comes before the first move, so that each reads the placement that was extracted.
+  set moved {}
+  dict for {inst place} $candidates {
+    lassign $place cell x y distance driver
+    set outputs [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set output_slacks [lmap output $outputs {sta::time_sta_ui [$output slack]}]
+    set output_slack [expr {$output_slacks eq {} ? 0 : [tcl::mathfunc::min {*}$output_slacks]}]
+    set verdict "kept"
+    if {$output_slack >= $cost * $distance / 1000.0} {
+      set verdict "moved"
+      lappend moved $inst
+    }
+    puts [format "eco: %s %s, %.0f um from its data driver %s, outputs' slack %.3f ns" [get_full_name $cell] $verdict \
+      $distance $driver $output_slack]
+  }
+  foreach inst $moved {
+    lassign [dict get $candidates $inst] cell x y
+    $inst setLocation $x $y
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        est::estimate_parasitic_net [sta::find_net [$net getName]]
+      }
+    }
+  }
+  return [llength $moved]
+}
+
+# WIDE WIRES
+# A long wire whose driver is already strong is slowed by its own resistance, which no sizing removes. In run
+# twelfth-pass the T3 map's data bit 19 ran 1,248 um from a buf_16 beside the macro and arrived with a 0.41 ns slew,
+# and its compare gate then drove 977 um through a second buf_16 into the compare register (-0.04 ns). Such a net
+# on a path under zero is routed again at double width on the thin layers, which halves their resistance.
+proc wide_wire_nets {length strength paths} {
+  set block [ord::get_db_block]
+  set length [expr {$length * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  foreach path $paths {
+    if {[sta::time_sta_ui [$path slack]] >= 0} continue
+    set path_pins [lreverse [[$path path] pins]]
+    set start [lsearch -exact $path_pins [get_property $path startpoint]]
+    if {$start < 0} {
+      error "wide wires: no startpoint on the path to [get_full_name [get_property $path endpoint]]"
+    }
+    foreach pin [lrange $path_pins [expr {$start + 1}] end] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"
+          || ![regexp {_([0-9]+)$} [get_property $cell ref_name] -> size] || $size < $strength} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getNonDefaultRule] eq "NULL" && [$net getWire] ne "NULL" && [wire_length [$net getWire]] >= $length} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc wire_length {wire} {
+  set length 0
+  foreach path [wire_paths $wire] {
+    set previous {}
+    foreach item [lrange $path 2 end] {
+      if {[lindex $item 0] ne "point"} continue
+      lassign [lrange $item 1 2] x y
+      if {$previous ne {}} {
+        lassign $previous previous_x previous_y
+        set length [expr {$length + abs($x - $previous_x) + abs($y - $previous_y)}]
+      }
+      set previous [list $x $y]
+    }
+  }
+  return $length
+}
+
+# The net keeps its global route guides, and the detailed router lays the wider wire inside them.
+proc widen_nets {rule width nets} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule -width $width
+  }
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    assign_ndr -ndr $rule -net $name
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
 }
 
 proc buffer_long_wires {buffer pins} {
