@@ -60,3 +60,7 @@
 | [pin-compare](twelfth_pass.rst) | 51a05fa with every other macro's BIST compare registers fixed at its pins during global placement (scratch, 4 threads, not committed) | placement repair | -0.575 on an ideal-clock report that reads -0.289 on run twelfth-pass's placement | -13.8 (run twelfth-pass -0.9) | not measured | not routed | not routed | not recorded | not measured |
 | [eco-margin](twelfth_pass.rst) | heavy loads taken under the setup margin, read after the repair, on run twelfth-pass's first ECO database (scratch, 3 threads) | second ECO pass, fast corner hold stage, routed and extracted; not finished or signed off | -0.04 extracted, at `u_tmap3.bit_mismatch[19]` | not recorded | fast shift +0.050 | as twelfth-pass | 0 router markers in both routes | not measured | not measured |
 | [eco-extracted](twelfth_pass.rst) | 0843a34's second ECO pass, fast corner hold stage and extraction on run twelfth-pass's first ECO database (scratch, 4 threads) | second ECO pass and hold stage, routed and extracted; not finished or signed off | -0.05 extracted, at `u_integ.exponent_low[14]`; reset path check -0.159 (run twelfth-pass -0.491) | not recorded | fast shift +0.050 | as twelfth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
+| [thirteenth-pass](thirteenth_pass.rst) | run twelfth-pass's clone moved on to de66606, stages up to the ECO shift stage kept by their stamps (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack) | +0.009 first ECO estimate, -0.316 second ECO extracted, -0.137 second ECO estimate, -0.133 final (flow and sign-off) | 0.0, -1.8, -0.14, -0.36 | final +0.205 (fast +0.050); shift fast +0.050 | 0, wire 8.75 m (stages kept) | 0 router markers in each of the three ECO routes; routing check and DRC clean | 1,441,790 | 55.73% |
+| [eco-heavy](thirteenth_pass.rst) | de66606's second ECO pass, fast corner hold stage and extractions on run twelfth-pass's first ECO database (scratch, 4 threads) | second ECO pass and hold stage, routed and extracted; not finished or signed off | -0.08 extracted, at `u_interp.lane[1].near_step_high[15]`; reset path check -0.159 | not recorded | fast shift +0.050 | as twelfth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
+| [eco-wide](thirteenth_pass.rst) | eco-heavy with wires of 500 um or more from buf_8 or stronger widened (scratch, 4 threads) | as eco-heavy | -0.05 extracted, at the same endpoint; reset path check -0.187 | not recorded | fast shift +0.050 | as twelfth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
+| [eco-moved](thirteenth_pass.rst) | eco-wide with ten paths an endpoint and two far registers moved, on run thirteenth-pass's first ECO database (scratch, 4 threads) | second ECO pass, routed and extracted | -0.57 extracted after the second pass, at `u_mapidx.gain_operand[15]`, behind the register moved 1,067 um | not recorded | not measured | as thirteenth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
