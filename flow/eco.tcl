@@ -36,11 +36,14 @@ if {$chains_removed} {
 }
 
 # Nets that the shift hold repair or the chain removal changed have lost their wires, and their extracted
-# parasitics no longer match their pins, so they are estimated again.
+# parasitics no longer match their pins, so they are estimated again. The estimates do not reach the timer's
+# delays by themselves, so every delay is then computed again. In scratch a path read -0.14 ns both before and
+# after its net was estimated again, and +0.31 ns once the delays were recomputed.
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   est::estimate_parasitic_net [sta::find_net [$net getName]]
 }
+sta::delays_invalid
 report_stage_timing ${stage}_before
 set cells [record_cells]
 set nets [record_nets]
@@ -48,7 +51,7 @@ set nets [record_nets]
 # FAR REGISTERS
 set late_paths [short_paths $::env(ECO_SETUP_MARGIN)]
 puts "eco: registers moved beside their data drivers [move_far_registers $::env(ECO_MOVE_REACH) \
-  $::env(ECO_MOVE_LIMIT) $::env(ECO_MOVE_COST) $late_paths]"
+  $::env(ECO_MOVE_LIMIT) $::env(ECO_MOVE_COST) $::env(ECO_SETUP_MARGIN) $late_paths]"
 
 # HEAVY LOADS
 # The repair estimates again every net that it touches, and in run twelfth-pass the second pass then read 0.09 pF

@@ -268,8 +268,8 @@ proc heavy_nets {load} {
 # 0.21 ns of wire and a 0.41 ns slew into its data pin (-0.133 ns). Moved beside the buffer in run eco-moved, it met
 # setup by 0.39 ns. A register moved 1,067 um in that run stretched its clock wire to a 0.60 ns slew and its output
 # to 0.46 pF, and the multiplier operand after it fell to -0.57 ns. The moved registers' nets are estimated again
-# until the ECO routes them.
-proc move_far_registers {reach limit cost paths} {
+# until the ECO routes them, and a move that leaves the outputs under the given margin is taken back.
+proc move_far_registers {reach limit cost margin paths} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set candidates [dict create]
   foreach path $paths {
@@ -303,11 +303,34 @@ proc move_far_registers {reach limit cost paths} {
     puts [format "eco: %s %s, %.0f um from its data driver %s, outputs' slack %.3f ns" [get_full_name $cell] $verdict \
       $distance $driver $output_slack]
   }
+  set origins [dict create]
   foreach inst $moved {
     lassign [dict get $candidates $inst] cell x y
+    dict set origins $inst [$inst getLocation]
     $inst setLocation $x $y
   }
+  estimate_cell_nets $moved
+
+  # A move whose outputs then fall under the margin on the new estimates is taken back.
+  set returned {}
   foreach inst $moved {
+    set cell [lindex [dict get $candidates $inst] 0]
+    set outputs [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set output_slacks [lmap output $outputs {sta::time_sta_ui [$output slack]}]
+    if {$output_slacks ne {} && [tcl::mathfunc::min {*}$output_slacks] < $margin} {
+      lappend returned $inst
+      puts [format "eco: %s taken back, outputs' slack %.3f ns" [get_full_name $cell] [tcl::mathfunc::min {*}$output_slacks]]
+    }
+  }
+  foreach inst $returned {
+    $inst setLocation {*}[dict get $origins $inst]
+  }
+  estimate_cell_nets $returned
+  return [expr {[llength $moved] - [llength $returned]}]
+}
+
+proc estimate_cell_nets {insts} {
+  foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -315,7 +338,7 @@ proc move_far_registers {reach limit cost paths} {
       }
     }
   }
-  return [llength $moved]
+  sta::delays_invalid
 }
 
 # WIDE WIRES
