@@ -97,9 +97,7 @@ detail_route: global_route
 	  --output $(FLOW_BUILD)/5_2_detail_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The ECO extracts in a session that saves no database, repairs shift hold and then func on the routed block,
-# and routes only the nets that the repairs changed. The first func pass moves no register. In run
-# fourteenth-pass it moved 28, and the extraction after it read -1.304 ns (run thirteenth-pass -0.316 ns), worst
-# behind a moved register whose output net had grown to 0.53 pF.
+# and routes only the nets that the repairs changed.
 ECO_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_3_eco_$(corner).spef)
 
 eco_extract: detail_route
@@ -115,7 +113,7 @@ eco: eco_shift
 	@$(STAGE) 5_3_eco --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
 	  --input $(FLOW_BUILD)/5_3_eco_shift.odb $(ECO_SPEF) flow/eco.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) \
 	  --output $(FLOW_BUILD)/5_3_eco.odb -- env ECO_INPUT=5_3_eco_shift ECO_STAGE=5_3_eco ECO_EXTRACT=5_3_eco \
-	  ECO_MOVE_LIMIT=0 $(OPENROAD) flow/eco.tcl
+	  $(OPENROAD) flow/eco.tcl
 
 # The first func repair times the nets that it and the shift stage changed on placement estimates. In run tenth-pass
 # a buffer that the shift stage added drove 311 fF of routed wire and held the worst setup path, so a second pass

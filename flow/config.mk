@@ -186,13 +186,3 @@ export ECO_WIRE_REACH = 100
 # An sg13g2_buf_4 beside a gate costs about 0.15 ns and takes about 3.7 ns/pF off a weak gate's load at the slow corner,
 # so a gate on a short path is buffered from 0.06 pF.
 export ECO_WIRE_LOAD = 0.06
-# Metal2 to Metal5 have 0.103 ohm per square, five times TopMetal1. In run twelfth-pass 1,248 um of them took 0.21 ns
-# after the buf_16 that drove them took 0.14 ns, so a wire from 500 um on from a buf_8 or stronger is widened.
-export ECO_WIDE_LENGTH = 500
-export ECO_WIDE_STRENGTH = 8
-export ECO_WIDE_WIDTH = Metal2:Metal5 *2
-# A register moves to its data driver from 300 um to 600 um away. Its outputs need 2.5 ns of slack per mm of the
-# move, since in run eco-moved a move of 1,067 um cost the register after it more than 1.5 ns.
-export ECO_MOVE_REACH = 300
-export ECO_MOVE_LIMIT = 600
-export ECO_MOVE_COST = 2.5

@@ -45,13 +45,6 @@ foreach net [$block getNets] {
 }
 sta::delays_invalid
 report_stage_timing ${stage}_before
-set cells [record_cells]
-set nets [record_nets]
-
-# FAR REGISTERS
-set late_paths [short_paths $::env(ECO_SETUP_MARGIN)]
-puts "eco: registers moved beside their data drivers [move_far_registers $::env(ECO_MOVE_REACH) \
-  $::env(ECO_MOVE_LIMIT) $::env(ECO_MOVE_COST) $::env(ECO_SETUP_MARGIN) $late_paths]"
 
 # HEAVY LOADS
 # The repair estimates again every net that it touches, and in run twelfth-pass the second pass then read 0.09 pF
@@ -68,7 +61,8 @@ set reset_wires [reset_enable_long_wires $::env(ECO_WIRE_REACH) $heavy_nets $::e
 set extracted_paths [short_paths $::env(ECO_SETUP_MARGIN)]
 set extracted_wires [long_wire_pins $::env(ECO_WIRE_REACH) $heavy_nets {} $extracted_paths]
 puts "eco: gates with a heavy load on an extracted path below the margin [llength $extracted_wires]"
-set wide_nets [wide_wire_nets $::env(ECO_WIDE_LENGTH) $::env(ECO_WIDE_STRENGTH) $extracted_paths]
+set cells [record_cells]
+set nets [record_nets]
 
 # ELECTRICAL
 # Slew and load are repaired again on the extracted wires, since global routing's estimate left SRAM pins and the
@@ -101,10 +95,6 @@ set long_wires [lsort -unique [concat $long_wires $extracted_wires]]
 set reset_wires [lmap pin $reset_wires {expr {$pin in $long_wires ? [continue] : $pin}}]
 puts "eco: gates with a long wire on a short path buffered [buffer_long_wires $::env(ECO_LOAD_BUFFER) $long_wires]"
 puts "eco: gates with a long wire on a reset path buffered [buffer_long_wires $::env(ECO_LOAD_BUFFER) $reset_wires]"
-
-# WIDE WIRES
-puts "eco: long wires from strong drivers on extracted paths under zero widened [widen_nets wide_signal \
-  $::env(ECO_WIDE_WIDTH) $wide_nets]"
 
 # LEGALISATION
 legalise_repaired $cells
