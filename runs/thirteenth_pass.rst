@@ -98,6 +98,10 @@ The widened nets routed with 0 markers in both the second pass and the
 hold stage, where they are held FIXED with drawn obstructions like the
 clock trunks.
 
+Run fourteenth-pass then ran these rules in a whole run, and both the
+moves and the wide wires were taken out again after it
+(runs/fourteenth_pass.rst).
+
 Flow figures
 ------------
 

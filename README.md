@@ -18,41 +18,43 @@ with the pin order and the grid's current tables beside them.
 
 ## State
 
-The block is **not signed off**. The latest whole run is run twelfth-pass
-(runs/twelfth_pass.rst): `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
-in a clean clone of 9c67f2e, moved on to 51a05fa before the ECO, through
-every stage, three ECO stages included, and the whole sign-off. Its verdict
-is SIGNOFF OPEN: 27 checks pass, DRC, LVS, routing, electrical and IR among
-them, and slack fails only under its row in signoff/pending. Hold now passes
-in both modes at both corners.
+The block is **not signed off**. The best whole run is still run
+twelfth-pass (runs/twelfth_pass.rst): `make signoff NUM_CORES=12
+SIGNOFF_FLAGS=--record` in a clean clone of 9c67f2e, moved on to 51a05fa
+before the ECO, through every stage, three ECO stages included, and the
+whole sign-off. Its verdict is SIGNOFF OPEN: 27 checks pass, DRC, LVS,
+routing, electrical and IR among them, and slack fails only under its row
+in signoff/pending. Hold passes in both modes at both corners.
 What is open, all in signoff/pending:
 
 - setup -0.059 ns at the slow corner in func (4 of 20,584 endpoints, TNS
   -0.141 ns), in the integrator and a T3 BIST compare register;
-- the paths from the reset copies into the clock gates' enables, -0.491 ns
-  with the tree's clocks propagated;
+- the paths from the reset copies into the clock gates' and SRAMs'
+  enables, -0.491 ns with the tree's clocks propagated (-0.148 ns in run
+  thirteenth-pass);
 - utilisation, 55.73% against 52%.
+
+Two later whole runs repeated the ECO in the same clone, with every stage
+up to detailed routing kept by its stamp, and came out worse:
+
+- run thirteenth-pass (de66606, runs/thirteenth_pass.rst) finds heavy
+  loads and the reset paths' gates on the extraction before the repair.
+  The reset path check improved to -0.148 ns, but setup came to -0.133 ns
+  at a T3 BIST compare register that sits 470 um from its driver and that
+  no sizing could reach;
+- run fourteenth-pass (16e16c4, runs/fourteenth_pass.rst) also moved far
+  registers to their data drivers in both ECO passes and widened long wires
+  from strong drivers. The moved registers' clock and output nets came out
+  far longer than estimated, setup fell to -1.34 ns, and sign-off also
+  failed electrical, clocks and routing (a Metal1 spacing error between two
+  widened nets).
+
+bf9e9f6 takes the moves and the wide wires out again, and keeps reading up
+to ten paths into each endpoint for heavy loads and recomputing the timer's
+delays after the ECO's estimates. It has had no whole run.
 
 The integration notes, the pin order and the electromigration and drop
 report describe run twelfth-pass, and runs/signoff.csv holds its figures.
-Against run eleventh-pass (setup -0.112 ns, shift hold -0.019 ns), these
-changes made the difference:
-
-- a last ECO stage repairs shift hold with the fast corner alone loaded,
-  because the port budgets' reference register that the constraints pick
-  over two corners lay 0.11 ns later at the fast corner than sign-off's
-  (e7ad55f);
-- the ECO buffers gates that drive a heavy load on short paths and on the
-  reset paths into the enables, besides those whose next pin is far
-  (9c67f2e, 51a05fa);
-- one proc finds the rebuffer chains for placement, the tree and the ECO
-  (81afc25).
-
-0843a34, after the run, takes the heavy nets and the reset paths from the
-extraction before the ECO's repair, which estimates again every net it
-touches. It has had scratch replays only, no whole run. Replayed from the
-run's first ECO database it took the reset path check to -0.159 ns and
-left setup at -0.05 ns (run eco-extracted).
 
 Release 1.0 (doc/release.rst) went out from run ninth-pass.
 
@@ -85,7 +87,7 @@ Figures are from run twelfth-pass (9c67f2e moved on to 51a05fa) unless a row say
 | Reset bound (2.5 ns) | 0 | met | sign-off slack |
 | Clock insertion delay | at most 3.0 ns | 2.750 ns, skew 0.767 ns; SRAM clock pins up to 2.538 ns, on the final SPEF at the slow corner | own script |
 | Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off clocks |
-| Reset to SRAM and clock gate enable paths | 0 | -0.491 ns over 104 pins with the tree's clocks propagated, into the interpolator's clock gate enable (run eleventh-pass -0.392 ns) | own script |
+| Reset to SRAM and clock gate enable paths | 0 | -0.491 ns over 104 pins with the tree's clocks propagated, into the interpolator's clock gate enable; -0.148 ns in run thirteenth-pass, into `u_state1`'s BIST enable | own script |
 | Slew, capacitance and fanout | within each limit | within | sign-off electrical |
 | Global route overflow | 0 | 0, 8.75 m of wire | global route |
 | Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after each ECO pass; the sign-off's routing check passes | router; sign-off routing |
