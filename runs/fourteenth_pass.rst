@@ -63,9 +63,14 @@ second pass only. The sign-off below then showed that the second pass's
 moves and the widened nets fail checks that no estimate foresees, so
 bf9e9f6 takes both rules out again. Reading ten paths into each endpoint
 and recomputing the delays stay. The flow of bf9e9f6 has had no whole run.
-A replay of its first pass, second pass and hold stage from this run's ECO
-shift database was started in scratch on eight threads (run eco-recomputed
-in runs/README.md).
+A replay of its ECO from this run's ECO shift database was started in
+scratch on eight threads (run eco-recomputed). Its first pass buffered 28
+gates on func paths and 3 on reset paths, ended at +0.009 ns on its
+estimate, and routed with 0 markers and 0 open nets. Its extraction read
+-0.30 ns at ``u_mapidx.throttle_high[18]``, against -0.316 ns after run
+thirteenth-pass's first pass, so recomputing the delays did not change the
+first pass's outcome. The second pass had not finished when this record
+was written.
 
 Stage times
 -----------
@@ -117,14 +122,17 @@ Sign-off
             fail slew/func/typ_1p20V_25C: 996.29 ps (at most 150), u_integ.reciprocal_high[21]$_DFF_P_/CLK; 7 of 9562 pins over
     FAIL  routing      5 of 6 items passed, 873 s
             fail rules/Metal_Spacing/Metal1: 1 in build/signoff-full/routing/violations.txt: net26083 and net33460 at 441.058 908.222 um
+    FAIL  drc          3 of 4 items passed, 3978 s
+            fail rule/M1.b: 1 of '5.16. M1.b: Min. Metal1 space or notch: 0.18μm.' at (441.06, 908.22) in mvem
+    SIGNOFF FAIL mvem (not signed off): 23 passed; failed: routing, drc, clocks, electrical; open: slack; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``u_integ.reciprocal_high[19]`` and ``[21]`` were moved in the second pass.
 Their scan enable, clock and output nets were stretched across the
 integrator, and the ECO's repair of slew and load, working on placement
 estimates, left them over their limits. Both nets of the routing error
 carry the wide rule, and the router's checker holds such nets to the LEF's
-spacing. Hold passed in both modes, and every check that does not depend
-on the moved registers or the wide nets passed as before.
+spacing. The DRC error is the same place, so the error is real. Hold
+passed in both modes, and LVS and every other check passed as before.
 
 The own checks ran beside the sign-off: assertions, xprop and scan pass,
 and utilisation (55.75%), the reset paths (-0.152 ns) and the clock tree

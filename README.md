@@ -46,8 +46,8 @@ up to detailed routing kept by its stamp, and came out worse:
   registers to their data drivers in both ECO passes and widened long wires
   from strong drivers. The moved registers' clock and output nets came out
   far longer than estimated, setup fell to -1.34 ns, and sign-off also
-  failed electrical, clocks and routing (a Metal1 spacing error between two
-  widened nets).
+  failed electrical, clocks, routing and DRC (a Metal1 spacing error
+  between two widened nets).
 
 bf9e9f6 takes the moves and the wide wires out again, and keeps reading up
 to ten paths into each endpoint for heavy loads and recomputing the timer's

@@ -64,4 +64,5 @@
 | [eco-heavy](thirteenth_pass.rst) | de66606's second ECO pass, fast corner hold stage and extractions on run twelfth-pass's first ECO database (scratch, 4 threads) | second ECO pass and hold stage, routed and extracted; not finished or signed off | -0.08 extracted, at `u_interp.lane[1].near_step_high[15]`; reset path check -0.159 | not recorded | fast shift +0.050 | as twelfth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
 | [eco-wide](thirteenth_pass.rst) | eco-heavy with wires of 500 um or more from buf_8 or stronger widened (scratch, 4 threads) | as eco-heavy | -0.05 extracted, at the same endpoint; reset path check -0.187 | not recorded | fast shift +0.050 | as twelfth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
 | [eco-moved](thirteenth_pass.rst) | eco-wide with ten paths an endpoint and two far registers moved, on run thirteenth-pass's first ECO database (scratch, 4 threads) | second ECO pass, routed and extracted | -0.57 extracted after the second pass, at `u_mapidx.gain_operand[15]`, behind the register moved 1,067 um | not recorded | not measured | as thirteenth-pass | 0 router markers, 0 open nets in both routes | not measured | not measured |
-| [fourteenth-pass](fourteenth_pass.rst) | the same clone moved on to 16e16c4, stages up to detailed route kept by their stamps (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (FAIL: electrical, clocks, routing; OPEN: slack) | +0.005 first ECO estimate, -1.304 second ECO extracted, +0.021 second ECO estimate, -1.340 final (flow and sign-off) | 0.0, -10.3, 0.0, -31.4 | final +0.201 (fast +0.051); shift fast +0.051 | 0, wire 8.75 m (stages kept) | 0 router markers in each ECO route; routing check 1 Metal1 spacing error between two widened nets; DRC see the record | not recorded | 55.75% |
+| [fourteenth-pass](fourteenth_pass.rst) | the same clone moved on to 16e16c4, stages up to detailed route kept by their stamps (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (FAIL: electrical, clocks, routing, DRC; OPEN: slack) | +0.005 first ECO estimate, -1.304 second ECO extracted, +0.021 second ECO estimate, -1.340 final (flow and sign-off) | 0.0, -10.3, 0.0, -31.4 | final +0.201 (fast +0.051); shift fast +0.051 | 0, wire 8.75 m (stages kept) | 0 router markers in each ECO route; routing check and DRC 1 Metal1 spacing error (M1.b) between two widened nets | not recorded | 55.75% |
+| [eco-recomputed](fourteenth_pass.rst) | bf9e9f6's first ECO pass on run fourteenth-pass's ECO shift database, the same as runs twelfth-pass to fourteenth-pass had (scratch, 8 threads) | first ECO pass, routed and extracted; second pass started, not finished | +0.009 repaired estimate, -0.30 extracted at `u_mapidx.throttle_high[18]` (run thirteenth-pass -0.316) | 0.0 | not measured | as twelfth-pass | 0 router markers, 0 open nets | not measured | not measured |
