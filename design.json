@@ -34,7 +34,7 @@
       "+test=edges,cap",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
-      "+test=overrun",
+      "+test=overrun,act_room",
       "+test=bist,bist_tick,map_after_update",
       "+test=ring,copy_boundary,tick_before_load",
       "+test=core_reset",

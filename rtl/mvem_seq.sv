@@ -163,9 +163,9 @@ module mvem_seq #(
   // STREAM READY
   assign act_count_next = act_count + {2'b00, act_in_valid} - {2'b00, issue_new};
 
-  // The ready terms assume that a word offered while ready is high is taken, so the
-  // actuator FIFO never overflows and map_ready drops in the cycle after a tick pulse.
-  // map_ready also drops while a configuration waits for the hold rank, so a map stream
+  // act_ready also counts the word taken at this edge, which act_count_next does not hold
+  // yet, so the actuator FIFO never takes a fifth word. map_ready drops in the cycle after a
+  // tick pulse, and also while a configuration waits for the hold rank, so a map stream
   // cannot starve the load. It falls one cycle after the update is confirmed, and a word
   // taken in that cycle is lost if the update starts a BIST.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -173,7 +173,7 @@ module mvem_seq #(
       act_ready <= 1'b0;
       map_ready <= 1'b0;
     end else begin
-      act_ready <= ~bist_active & ((act_count_next + {2'b00, act_ready}) <= 3'd3);
+      act_ready <= ~bist_active & ((act_count_next + {2'b00, act_valid & act_ready}) <= 3'd3);
       map_ready <= ~step_tick & ~tick_request & ~running & ~bist_active & ~stage_pending;
     end
   end

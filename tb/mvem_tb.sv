@@ -1388,6 +1388,46 @@ module mvem_tb;
     check_capture(RING_BITS, case_config, 1'b0, "cap");
   endtask
 
+  // ACTUATOR FIFO ROOM
+  // Three words wait with nothing offered, and act_ready must hold high because the FIFO
+  // still has room. The step that follows must use all four words ahead of the rest.
+  task automatic wait_act_taken(int count, int limit);
+    int waited = 0;
+    while (act_taken < count) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d actuator words taken after %0d cycles, expected %0d", act_taken, limit, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_act_room();
+    int base;
+
+    start_case("traffic");
+    base = act_taken;
+    for (int i = 0; i < 3; i++)
+      act_queue.push_back(act_memory[i]);
+    wait_act_taken(base + 3, 20);
+    for (int cycle = 0; cycle < 24; cycle++) begin
+      if (!act_ready)
+        fail($sformatf("act_ready low %0d cycles after the third word, with room for one more", cycle));
+      @(cycle_done);
+    end
+
+    act_queue.push_back(act_memory[3]);
+    wait_act_taken(base + 4, 4);
+    wait_cycles(2);
+    if (act_ready)
+      fail("act_ready high with four words waiting");
+
+    for (int i = 4; i < instances; i++)
+      act_queue.push_back(act_memory[i]);
+    run_case_step(0);
+  endtask
+
   // BACK-PRESSURE
   task automatic test_backpressure();
     int step_index = 0;
@@ -3224,6 +3264,7 @@ module mvem_tb;
       "workload": test_workload();
       "edges": test_edges();
       "cap": test_cap();
+      "act_room": test_act_room();
       "backpressure": test_backpressure();
       "overrun": test_overrun();
       "bist": test_bist();

@@ -185,7 +185,7 @@ it does not measure, and each was seen to fail on a damaged input.
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `mvem` is the top |
-| tb/ | the top-level testbench (seventeen tests in twelve runs), the scan flush and four-state benches |
+| tb/ | the top-level testbench (eighteen tests in twelve runs), the scan flush and four-state benches |
 | model/ | the bit-accurate reference model and the case generator |
 | tests/cases/ | generated vectors (see each folder's README.txt) |
 | tests/solve_product/ | the Verilator harness of the solve product check |
