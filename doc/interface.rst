@@ -42,7 +42,8 @@ a ``ring_clk`` port during a ring reset, from the edges given under Resets.
 ``res_data`` has no reset and keeps the last word presented.
 
 Every stream transfers a word on a rising ``clk`` edge at which valid and ready
-are both 1. Valid must not depend on ready. The outputs ``act_ready``,
+are both 1. Valid must not depend on ready. A host may lower ``act_valid`` or
+``map_valid`` before its word is taken. The outputs ``act_ready``,
 ``map_ready``, ``res_valid`` and ``res_data`` come from registers, apart
 from the reserved bits 52:48 of ``res_data``, which are tied to 0.
 ``res_ready`` acts directly on the result output stage in the same cycle, so a
@@ -69,6 +70,7 @@ Number formats.
 
 One word is taken for each new instance, in instance order, 64 a step. Words
 for the next step may be sent before its tick and wait in a four-word FIFO.
+Words waiting there are kept through BIST and dropped only by a core reset.
 ``act_ready`` does not depend on the step. It is 0 while the FIFO has no room,
 while BIST runs and during a core reset.
 
@@ -208,11 +210,13 @@ they end.
 Resets
 ------
 
-Each reset pin is sampled on rising edges of its own clock, which must run
-while the pin is low. Edges below are counted on that clock. Edge 1 of an
-assertion is the first edge at which the pin is sampled low, and edge 1 of a
-release the first at which it is sampled high again. The minimum low times are
-given in the specification.
+At power-up both reset pins must be asserted, each for its minimum low time
+with its clock running. Each reset pin is sampled on rising edges of its own
+clock, which must run while the pin is low. Otherwise either clock may stop,
+and a handshake under way completes once both run again. Edges below are
+counted on that clock. Edge 1 of an assertion is the first edge at which the
+pin is sampled low, and edge 1 of a release the first at which it is sampled
+high again. The minimum low times are given in the specification.
 
 Core reset (``rst_n``, edges of ``clk``):
 
@@ -284,7 +288,10 @@ capture while BIST runs                              ``bist_done`` still tells w
                                                      of the running BIST so far.
 tick while a step runs or BIST runs                  dropped and counted as an overrun
 tick sampled with a map word or one edge after it    the tick is taken. The first issue waits for the write,
-                                                     which completes before the step's first read.
+                                                     which completes before the step's first read. A word
+                                                     taken at the tick's edge delays the first issue by one
+                                                     slot, and one taken at the edge before does not delay
+                                                     it.
 map word while a step runs or BIST runs              not possible, since ``map_ready`` is 0
 map word taken just after an update is confirmed     written as usual, or lost if the update starts BIST,
                                                      which clears every SRAM in any case

@@ -222,9 +222,15 @@ N       E           B           L            Credits and FIFO words, C  First re
 3       29          29          40           22                         43
 ======  ==========  ==========  ===========  =========================  =============
 
-The first result is counted in cycles after the tick's edge, for a settled
-step whose words are ready. The interpolator is shared: the compressor lookup
-runs one cycle ahead of the turbine lookup through the same registers.
+A step is settled when four actuator words wait at the tick and the host
+offers the rest back to back, ``res_ready`` stays high, no result of an
+earlier step waits, and no map word meets the tick. For a settled step the
+block loads ``res_data`` and ``res_valid`` with the first result at the
+(L + 3)th ``clk`` edge after the edge that samples the tick, which the First
+result column gives, and the word can first be taken at the next edge. A
+configuration load in the tick's cycle adds the one cycle that holds the
+tick. The interpolator is shared: the compressor lookup runs one cycle ahead
+of the turbine lookup through the same registers.
 
 Solve pass
 ~~~~~~~~~~
@@ -359,7 +365,8 @@ stretches the step.
 
 With its words ready, instance 0 issues two cycles after the tick's edge, and
 its result word is presented L + 1 cycles after its issue, so the first result
-of a settled step comes L + 3 cycles after the tick.
+of a settled step is loaded at the (L + 3)th edge after the tick's, as
+Pipeline and slots defines.
 
 The peak workload is a throttle tip-out surge step in which every instance
 takes the same number of passes, so every solve stage recirculates. With D =
@@ -391,12 +398,14 @@ state bank read by a step is bank A: S0 after a core reset, then alternating.
 Clocks, resets and modes
 ------------------------
 
-=============  ========  =======================  ==================================
-Clock          Port      Period                   Domain
-=============  ========  =======================  ==================================
-clk            clk       7.5 ns                   everything but the ring shift rank
-ring_clk       ring_clk  50 ns, asynchronous      ring shift rank and its handshake side
-=============  ========  =======================  ==================================
+=============  ========  ================================  ======================================
+Clock          Port      Period                            Domain
+=============  ========  ================================  ======================================
+clk            clk       7.5 ns                            everything but the ring shift rank
+ring_clk       ring_clk  50 ns, asynchronous, and never    ring shift rank and its handshake side
+                         slower, since the core reset's
+                         minimum length assumes it
+=============  ========  ================================  ======================================
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each pin
 enters its own ``mvem_reset_sync``, a two-flop synchroniser on the domain's
