@@ -385,7 +385,8 @@ check-solve-product:
 check-solve-product-fault:
 	bash scripts/check_solve_product_fault.sh
 
-# Clear-arc paths from the core reset copies to the SRAM and clock gate enables, on the routed block's parasitics.
+# Clear-arc paths from the core reset copies to the SRAM and clock gate enables and the ready and valid outputs,
+# on the routed block's parasitics.
 RESET_DB ?= $(FLOW_BUILD)/6_final.odb
 
 check-reset-paths:

@@ -484,8 +484,9 @@ flow leaves it unset, because it would then also time every path from a
 cleared register into registers without a reset, whose values do not matter
 during a reset. Instead the func constraints bound the tree of every copy at
 2.5 ns, and the flow's reset path report times the clear-arc paths that end
-on an SRAM enable (MEN, WEN, REN and their BIST twins) or a clock gate
-enable. Address, data and mask pins are left out because a macro whose
+on an SRAM enable (MEN, WEN, REN and their BIST twins), on a clock gate
+enable, or on ``act_ready``, ``map_ready`` or ``res_valid`` within its output
+delay. Address, data and mask pins are left out because a macro whose
 enables are low ignores them, so the table code and address that a map
 write carries have no reset.
 

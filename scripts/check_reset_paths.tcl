@@ -22,9 +22,10 @@ if {[info exists ::env(CHECK_SPEF_PREFIX)]} {
 }
 
 # CLEAR ARCS
-# The core reset clears the registers behind the SRAMs' enables and the clock gates' enables.
-# It changes just after a clock edge, so those enables must settle before the next edge. The
-# address, data and mask pins are left out because a macro whose enables are low ignores them.
+# The core reset clears the registers behind the SRAMs' enables, the clock gates' enables and
+# the ready and valid outputs. It changes just after a clock edge, so those pins must settle
+# before the next edge, the ports within their output delays. The address, data and mask pins
+# are left out because a macro whose enables are low ignores them.
 # The flow leaves clear arcs untimed, since the other paths through them end on registers
 # whose values do not matter during a reset.
 set sta_preset_clear_arcs_enabled 1
@@ -81,6 +82,12 @@ foreach inst [$block getInsts] {
 if {[llength $targets] == 0} {
   error "reset paths: no SRAM enables or clock gate enables found"
 }
+set pin_count [llength $targets]
+set ports [get_ports -quiet {act_ready map_ready res_valid}]
+if {[llength $ports] != 3} {
+  error "reset paths: [llength $ports] of the ports act_ready, map_ready and res_valid found"
+}
+lappend targets {*}$ports
 
 set worst ""
 foreach corner $::env(CORNERS) {
@@ -89,7 +96,15 @@ foreach corner $::env(CORNERS) {
     error "reset paths: no timed path from the reset copies at the $corner corner"
   }
   set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-  puts [format "reset paths %-5s setup worst slack %8.3f ns over %d pins" $corner $slack [llength $targets]]
+  puts [format "reset paths %-5s setup worst slack %8.3f ns over %d pins and 3 ports" $corner $slack $pin_count]
+  foreach port $ports {
+    set port_paths [find_timing_paths -from $sources -to $port -path_delay max -scene $corner]
+    if {[llength $port_paths] == 0} {
+      error "reset paths: no timed path from the reset copies to [get_full_name $port] at the $corner corner"
+    }
+    puts [format "reset paths %-5s setup slack %8.3f ns at %s" $corner \
+      [sta::time_sta_ui [[lindex $port_paths 0] slack]] [get_full_name $port]]
+  }
   if {$worst eq "" || $slack < $worst} {
     set worst $slack
   }
@@ -104,6 +119,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 report_checks -from $sources -to $targets -path_delay max -scenes slow -format full -fields {slew cap fanout}
+report_checks -from $sources -to $ports -path_delay max -scenes slow -format full -fields {slew cap fanout}
 
 if {$worst < 0} {
   error "reset paths: worst slack $worst ns"

@@ -173,7 +173,7 @@ it does not measure, and each was seen to fail on a damaged input.
 | Scan flush | `make check-scan` | patterns through all eight chains of the scan-inserted netlist |
 | Clock tree | `make check-clock-tree` | insertion delay (3.0 ns) and skew over every sink, SRAM clock pins included |
 | Clock slew | `make check-clock-slew` | clock pin slew at the slow, typical and fast corners on the tree's placement estimate, at most 150 ps at the typical corner |
-| Reset paths | `make check-reset-paths` | one core reset copy per unit, and the clear-arc paths from the copies to the SRAM and clock gate enables, with the tree's clocks propagated once it is built |
+| Reset paths | `make check-reset-paths` | one core reset copy per unit, and the clear-arc paths from the copies to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` within their output delays, with the tree's clocks propagated once it is built |
 | IR sources | `make check-sources` | the sign-off configuration's supply sources against the grid's taps |
 | Utilisation | `make check-utilisation` | cells and SRAMs over the L core (52%), and the outline that 52% needs |
 | IR and EM | `make check-power` | drop per rail and current per layer and via layer at 1.25 times peak, clock trunks included, and the current of each supply tap |
