@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![final layout, run twelfth-pass](runs/twelfth_pass/twelfth_pass.png)
+![final layout, run fifteenth-pass](runs/fifteenth_pass/fifteenth_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -18,57 +18,53 @@ with the pin order and the grid's current tables beside them.
 
 ## State
 
-The block is **not signed off**. The best whole run is still run
-twelfth-pass (runs/twelfth_pass.rst): `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` in a clean clone of 9c67f2e, moved on to 51a05fa
-before the ECO, through every stage, three ECO stages included, and the
-whole sign-off. Its verdict is SIGNOFF OPEN: 27 checks pass, DRC, LVS,
-routing, electrical and IR among them, and slack fails only under its row
-in signoff/pending. Hold passes in both modes at both corners.
-What is open, all in signoff/pending:
+The block is **not signed off**. The block of record is run
+fifteenth-pass (runs/fifteenth_pass.rst): `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` in a clean clone of b61ec3b, which carries the
+sequencer's `act_ready` fix, through every stage from synthesis, three ECO
+stages included, and the whole sign-off. Its verdict is SIGNOFF OPEN: 26
+checks pass, DRC, LVS, routing, IR and every functional check among them,
+and slack and electrical fail only under their rows in signoff/pending.
+Hold passes in both modes at both corners. What is open, all in
+signoff/pending:
 
-- setup -0.059 ns at the slow corner in func (4 of 20,584 endpoints, TNS
-  -0.141 ns), in the integrator and a T3 BIST compare register;
-- the paths from the reset copies into the clock gates' and SRAMs'
-  enables, -0.491 ns with the tree's clocks propagated (-0.148 ns in run
-  thirteenth-pass);
-- utilisation, 55.73% against 52%.
+- setup -0.251 ns at the slow corner in func (31 of 20,587 endpoints, TNS
+  -3.074 ns), in the map index's ratio multiplier behind the state word
+  register;
+- electrical: a buffer that the second ECO pass added for fanout drives
+  0.43 pF of routed wire against 0.30 pF (2.82 ns slew at its loads), and
+  eight buffers of the integrator's gated clock tree drive 16 loads
+  against 8;
+- the clear-arc paths from the reset copies into the SRAM enables,
+  -0.049 ns through two hold delay cells into `u_flow[0]`'s BIST write
+  enable. The paths into `act_ready`, `map_ready` and `res_valid` meet
+  their output delays (+0.343 ns at `res_valid`);
+- grid electromigration on Metal1, 1.176 times the derated limit on 14
+  rail segments beside buf_16 cells of the clock tree, the worst beside one
+  of the integrator's 16-load tree buffers;
+- utilisation, 55.83% against 52%.
 
-Two later whole runs repeated the ECO in the same clone, with every stage
-up to detailed routing kept by its stamp, and came out worse:
+Run twelfth-pass (runs/twelfth_pass.rst) laid out the RTL before the
+`act_ready` fix and came closer: SIGNOFF OPEN on slack alone at -0.059 ns,
+with electrical passing. Its ECO ran on a routed block whose extraction
+read -1.417 ns before the ECO, against -1.893 ns here.
 
-- run thirteenth-pass (de66606, runs/thirteenth_pass.rst) finds heavy
-  loads and the reset paths' gates on the extraction before the repair.
-  The reset path check improved to -0.148 ns, but setup came to -0.133 ns
-  at a T3 BIST compare register that sits 470 um from its driver and that
-  no sizing could reach;
-- run fourteenth-pass (16e16c4, runs/fourteenth_pass.rst) also moved far
-  registers to their data drivers in both ECO passes and widened long wires
-  from strong drivers. The moved registers' clock and output nets came out
-  far longer than estimated, setup fell to -1.34 ns, and sign-off also
-  failed electrical, clocks, routing and DRC (a Metal1 spacing error
-  between two widened nets).
-
-bf9e9f6 takes the moves and the wide wires out again, and keeps reading up
-to ten paths into each endpoint for heavy loads and recomputing the timer's
-delays after the ECO's estimates. It has had no whole run.
-
-The integration notes, the pin order and the electromigration and drop
-report describe run twelfth-pass, and runs/signoff.csv holds its figures.
+The integration notes, the pin order, the electromigration and drop report
+and runs/signoff.csv describe run fifteenth-pass.
 
 Release 1.0 (doc/release.rst) went out from run ninth-pass.
 
 RTL freeze was declared at commit 8fe54dd, and every later RTL change
 carries a reason from a report, a review or a failing test. Synthesis of
-81e0d72 gives 65,664 logic cells, buffers and ties aside, and 14 SRAMs,
+b61ec3b gives 66,301 logic cells, buffers and ties aside, and 14 SRAMs,
 about twice the plan's estimate of 31,000 cells (runs/size.rst,
 runs/booth.rst). The outline is fixed at 2341.44 x 2336.04 um
 (5,469,697 um2, within the specification's 5,470,000 um2), and cells fill
-55% of the L against the 52% that set it.
+56% of the L against the 52% that set it.
 
 ## Targets
 
-Figures are from run twelfth-pass (9c67f2e moved on to 51a05fa) unless a row says otherwise.
+Figures are from run fifteenth-pass (b61ec3b) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,24 +76,24 @@ Figures are from run twelfth-pass (9c67f2e moved on to 51a05fa) unless a row say
 | Mutants caught, all modules | 26 of 30 | 27 of 30 | sign-off mutants |
 | Mutants caught, control logic | 14 of 20 | 17 of 20 | sign-off mutants |
 | Coverage, lines and branches | 90% each | 99.5% and 98.7% | sign-off coverage |
-| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,281 | synthesis of f406681 (runs/carry_save.rst); sign-off size passes |
+| Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,301 | synthesis; sign-off size passes |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.059 ns, TNS -0.141 ns (4 of 20,584 endpoints) | sign-off slack |
-| Hold, both corners, both modes | 0 | met (+0.050 ns at the fast corner) | sign-off slack |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.251 ns, TNS -3.074 ns (31 of 20,587 endpoints); -0.059 ns in run twelfth-pass, before the `act_ready` fix | sign-off slack |
+| Hold, both corners, both modes | 0 | met (+0.052 ns at the fast corner) | sign-off slack |
 | Reset bound (2.5 ns) | 0 | met | sign-off slack |
-| Clock insertion delay | at most 3.0 ns | 2.750 ns, skew 0.767 ns; SRAM clock pins up to 2.538 ns, on the final SPEF at the slow corner | own script |
+| Clock insertion delay | at most 3.0 ns | 2.674 ns, skew 0.776 ns; SRAM clock pins up to 2.625 ns, on the final SPEF at the slow corner | own script |
 | Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off clocks |
-| Reset to SRAM and clock gate enable paths | 0 | -0.491 ns over 104 pins with the tree's clocks propagated, into the interpolator's clock gate enable; -0.148 ns in run thirteenth-pass, into `u_state1`'s BIST enable | own script |
-| Slew, capacitance and fanout | within each limit | within | sign-off electrical |
-| Global route overflow | 0 | 0, 8.75 m of wire | global route |
+| Reset clear paths to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` | 0 | -0.049 ns over 104 pins with the tree's clocks propagated, into `u_flow[0]`'s BIST write enable through two hold delay cells; the three ports meet it (+0.343 ns at `res_valid`) | own script |
+| Slew, capacitance and fanout | within each limit | open: 432.5 fF on one ECO fanout buffer (2.82 ns slew at its loads), and 8 tree buffers of the integrator's gated clock with 16 loads | sign-off electrical |
+| Global route overflow | 0 | 0, 8.63 m of wire | global route |
 | Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after each ECO pass; the sign-off's routing check passes | router; sign-off routing |
 | DRC on GDS | 0, no waiver | clean | sign-off DRC |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off LVS |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.25%, VSS 1.41% | own script on the sign-off run's files |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | within: Metal5 up to 0.939 times (u_state0's strap at the north-west tap), Metal1 0.949; vias and TopMetal1 within; clock trunks at most 0.124 | own script |
-| Utilisation over the L | 52% | 55.73% on the fixed outline | own script |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.30%, VSS 1.27% | own script on the sign-off run's files |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 1.176 times on 14 rail segments beside clock tree buf_16 cells (0.949 in run twelfth-pass); Metal5 up to 0.900 (u_state0's strap at the north-west tap); vias and TopMetal1 within; clock trunks at most 0.150 | own script |
+| Utilisation over the L | 52% | 55.83% on the fixed outline | own script |
 
-Surviving mutants (draw of commit 0f3317a, the same in run twelfth-pass). Six survive. Five are judged
+Surviving mutants (draw of commit 0f3317a, the same in runs twelfth-pass and fifteenth-pass). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
 
 - bit 11 of an inner entry of the integrator's new exhaust pressure chain,
