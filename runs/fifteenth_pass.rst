@@ -56,12 +56,12 @@ Every route ended with 0 markers, 0 antenna nets and 0 open nets.
 
 The routed extraction before the ECO was the worst of any recent run. Its
 worst paths were the 2.5 ns bound on the integrator's reset tree
-(-1.89 ns), where three buf_1 that the global route stage's electrical
-repair added drive up to 0.23 pF each, and ``u_seq.map_write`` into
+(-1.89 ns), where three buf_1 fanout buffers in a row drive up to
+0.23 pF each, and ``u_seq.map_write`` into
 ``issue_act`` (-1.62 ns) through a chain of the same kind. The first ECO
-pass removed 253 chained rebuffer cells and sized those buffers, and its
-estimate ended at -0.119 ns, where runs twelfth-pass to fourteenth-pass
-ended just above zero.
+pass removed 253 chained rebuffer cells, and its repair cleared those
+paths. Its estimate ended at -0.119 ns, where runs twelfth-pass to
+fourteenth-pass ended just above zero.
 
 The second pass could not close the map index's ratio multiplier, from the
 state word register into ``u_mapidx.ratio_high[22]``. It read -0.250 ns on
@@ -79,8 +79,8 @@ Electrical
 
 The flow's final report lists two kinds of miss, both now in
 signoff/pending. The second pass repaired five fanout violations that the
-first pass's chain removal had left (up to 11 loads), with buffers placed
-on placement estimates. One of them, fanout49371, a buf_1, routed to
+first pass had left (up to 11 loads), with buffers sized on placement
+estimates. One of them, fanout49371, a buf_1, routed to
 0.43 pF against 0.30 pF, and its loads see up to 2.82 ns of slew against
 2.51 ns. No later stage repairs electrical on the extraction. Separately,
 the tree builder gave the integrator's gated clock eight third-level
@@ -115,7 +115,8 @@ Own checks
 ----------
 
 The own checks ran from a second clone of ace991e against this run's
-build folder, beside the sign-off. The clock tree check passed (clk
+build folder, beside the sign-off, and the make ran them again after the
+sign-off with the same results. The clock tree check passed (clk
 registers 1.898 to 2.674 ns, skew 0.776 ns, SRAM clock pins 2.209 to
 2.625 ns, ring_clk 1.609 to 1.806 ns), and so did the scan flush (8
 chains, 0 bits wrong) and the four-state run. Utilisation failed at 55.83%
@@ -126,9 +127,9 @@ build folder, because ``make handoff`` there saw the clone's own paths in
 the stage's inputs. It was stopped within seconds. It had overwritten the
 synthesis log and cleaned the flow's synthesis work folder, and it had
 removed the synthesis stamp, but not the synthesised netlist or database.
-The stamp was written again from the stage's digest, after the digests of
-every stage of this clone had been checked against their stamps (22 of 22
-equal, the floorplan's included), so that no later step of the make would
+The stamp was written again from the stage's digest in the run's clone,
+after the digests of every other stage there had been checked against
+their stamps (21 of 21 equal), so that no later step of the make would
 rebuild the block.
 
 Sign-off
