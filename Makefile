@@ -18,7 +18,8 @@ COMMON = flow/common.tcl flow/checks.tcl $(CONSTRAINTS) --section flow/config.mk
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
-  eco_extract eco_shift eco eco_second_extract eco_second eco_hold_extract eco_hold finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
+  eco_extract eco_shift eco eco_second_extract eco_second eco_hold_extract eco_hold close_extract close \
+  skew_extract skew close_hold_extract close_hold close_shift_extract close_shift finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
   unit-picture
 
 all: place
@@ -140,14 +141,62 @@ eco_hold_extract: eco_second
 
 eco_hold: eco_hold_extract
 	@$(STAGE) 5_5_eco_hold --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
-	  --input $(FLOW_BUILD)/5_4_eco.odb $(ECO_HOLD_SPEF) flow/eco_hold.tcl flow/eco_repair.tcl flow/routing.tcl \
-	  $(CLOCKED) --output $(FLOW_BUILD)/5_5_eco_hold.odb -- env CORNERS=fast MODE_SDC=$(SHIFT_SDC) $(OPENROAD) \
-	  flow/eco_hold.tcl
+	  --input $(FLOW_BUILD)/5_4_eco.odb $(ECO_HOLD_SPEF) flow/eco_hold.tcl flow/closing.tcl flow/eco_repair.tcl \
+	  flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_5_eco_hold.odb -- env ECO_INPUT=5_4_eco ECO_STAGE=5_5_eco_hold \
+	  ECO_EXTRACT=5_5_eco CORNERS=fast MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/eco_hold.tcl
+
+# CLOSURE
+# Further passes on the extraction of the routed ECO. The first repairs routed loads, shares the tie cells and
+# splits tree buffers over the fanout limit. The second delays the leaves of the endpoints that still miss and
+# repairs setup and hold. Func hold and then shift hold are repaired once more on the extraction of the result.
+CLOSE_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_6_eco_$(corner).spef)
+SKEW_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_7_eco_$(corner).spef)
+CLOSE_HOLD_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_8_eco_$(corner).spef)
+CLOSE_SHIFT_SPEF = $(foreach corner,$(CORNERS),$(FLOW_BUILD)/5_9_eco_$(corner).spef)
+CLOSE_SECTIONS = 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO,CLOSURE'
+
+close_extract: eco_hold
+	@$(STAGE) 5_6_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_5_eco_hold.odb flow/eco_extract.tcl \
+	  $(COMMON) --output $(CLOSE_SPEF) -- env ECO_INPUT=5_5_eco_hold ECO_EXTRACT=5_6_eco $(OPENROAD) flow/eco_extract.tcl
+
+close: close_extract
+	@$(STAGE) 5_6_close --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_5_eco_hold.odb $(CLOSE_SPEF) flow/eco_close.tcl \
+	  flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_6_close.odb -- env ECO_INPUT=5_5_eco_hold \
+	  ECO_STAGE=5_6_close ECO_EXTRACT=5_6_eco $(OPENROAD) flow/eco_close.tcl
+
+skew_extract: close
+	@$(STAGE) 5_7_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_6_close.odb flow/eco_extract.tcl \
+	  $(COMMON) --output $(SKEW_SPEF) -- env ECO_INPUT=5_6_close ECO_EXTRACT=5_7_eco $(OPENROAD) flow/eco_extract.tcl
+
+skew: skew_extract
+	@$(STAGE) 5_7_skew --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_6_close.odb $(SKEW_SPEF) flow/eco_skew.tcl \
+	  flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_7_skew.odb -- env ECO_INPUT=5_6_close \
+	  ECO_STAGE=5_7_skew ECO_EXTRACT=5_7_eco $(OPENROAD) flow/eco_skew.tcl
+
+close_hold_extract: skew
+	@$(STAGE) 5_8_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_7_skew.odb flow/eco_extract.tcl \
+	  $(COMMON) --output $(CLOSE_HOLD_SPEF) -- env ECO_INPUT=5_7_skew ECO_EXTRACT=5_8_eco $(OPENROAD) flow/eco_extract.tcl
+
+close_hold: close_hold_extract
+	@$(STAGE) 5_8_close_hold --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_7_skew.odb $(CLOSE_HOLD_SPEF) \
+	  flow/eco_hold.tcl flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_8_close_hold.odb -- \
+	  env ECO_INPUT=5_7_skew ECO_STAGE=5_8_close_hold ECO_EXTRACT=5_8_eco $(OPENROAD) flow/eco_hold.tcl
+
+close_shift_extract: close_hold
+	@$(STAGE) 5_9_eco_extract --section flow/config.mk:ECO --input $(FLOW_BUILD)/5_8_close_hold.odb flow/eco_extract.tcl \
+	  $(COMMON) --output $(CLOSE_SHIFT_SPEF) -- env ECO_INPUT=5_8_close_hold ECO_EXTRACT=5_9_eco $(OPENROAD) \
+	  flow/eco_extract.tcl
+
+close_shift: close_shift_extract
+	@$(STAGE) 5_9_close_shift --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_8_close_hold.odb $(CLOSE_SHIFT_SPEF) \
+	  flow/eco_hold.tcl flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_9_close_shift.odb -- \
+	  env ECO_INPUT=5_8_close_hold ECO_STAGE=5_9_close_shift ECO_EXTRACT=5_9_eco CORNERS=fast MODE_SDC=$(SHIFT_SDC) \
+	  $(OPENROAD) flow/eco_hold.tcl
 
 FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .def $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-finish: eco_hold
-	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_5_eco_hold.odb flow/finish.tcl \
+finish: close_shift
+	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_9_close_shift.odb flow/finish.tcl \
 	  $(CLOCKED) --output $(FINAL) -- $(OPENROAD) flow/finish.tcl
 
 # One session for the abstract, one for each corner's timing view and one for each mode's constraints.

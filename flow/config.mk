@@ -186,3 +186,15 @@ export ECO_WIRE_REACH = 100
 # An sg13g2_buf_4 beside a gate costs about 0.15 ns and takes about 3.7 ns/pF off a weak gate's load at the slow corner,
 # so a gate on a short path is buffered from 0.06 pF.
 export ECO_WIRE_LOAD = 0.06
+
+# CLOSURE
+# The liberty's default fanout limit, which sign-off holds every output to.
+export CLOSE_FANOUT_LIMIT = 8
+# Flops whose tie cells lie within one square of this side (um) share one tie.
+export CLOSE_TIE_REACH = 20
+export CLOSE_SKEW_MARGIN = 0.05
+export CLOSE_SKEW_CELLS = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export CLOSE_SKEW_ROUNDS = 4
+export CLOSE_SIZE_MARGIN = 0.1
+export CLOSE_SIZE_ROUNDS = 3
+export CLOSE_SIZE_PATHS = 150
