@@ -221,3 +221,30 @@ proc size_on_extraction {} {
     if {$round_sized == 0} break
   }
 }
+
+# FLOP OUTPUTS
+# A flop has no size above _2, and in a trial of these passes the worst path began at a Q pin that drove 0.16 pF
+# in 0.72 ns. A flop that starts a path under zero and drives CLOSE_FLOP_LOAD (pF) or more on the extraction gets
+# a buffer beside it. The pins are read before any buffer goes in. Returns the number of buffers.
+proc buffer_heavy_flops {} {
+  set scene [sta::find_scene slow]
+  set pins {}
+  foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    foreach pin [lreverse [[$path path] pins]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[get_property $pin direction] ne "output" || $cell eq "" || ![regexp {_s?df} [get_property $cell ref_name]]} {
+        continue
+      }
+      if {[[get_nets -of_objects $pin] capacitance $scene max] >= $::env(CLOSE_FLOP_LOAD) * 1e-12} {
+        lappend pins [get_full_name $pin]
+      }
+      break
+    }
+  }
+  set pins [lsort -unique $pins]
+  foreach name $pins {
+    buffer_pin [get_pins $name] $::env(CLOSE_FLOP_BUFFER) eco_flop
+  }
+  return [llength $pins]
+}

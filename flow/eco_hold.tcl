@@ -33,6 +33,7 @@ set nets [record_nets]
 if {[file tail $::env(MODE_SDC)] eq "mvem_func.sdc"} {
   report_stage_timing ${stage}_before
   size_on_extraction
+  puts "eco: flops buffered [buffer_heavy_flops]"
   reload_extraction $nets
 }
 repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(MAX_UTILIZATION)

@@ -163,6 +163,7 @@ report_stage_timing ${stage}_skewed
 
 # SIZING ON THE EXTRACTION
 size_on_extraction
+puts "close: flops buffered [buffer_heavy_flops]"
 reload_extraction $nets
 report_stage_timing ${stage}_sized
 
