@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![final layout, run fifteenth-pass](runs/fifteenth_pass/fifteenth_pass.png)
+![final layout, run sixteenth-pass](runs/sixteenth_pass/sixteenth_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -19,38 +19,36 @@ with the pin order and the grid's current tables beside them.
 ## State
 
 The block is **not signed off**. The block of record is run
-fifteenth-pass (runs/fifteenth_pass.rst): `make signoff NUM_CORES=14
-SIGNOFF_FLAGS=--record` in a clean clone of b61ec3b, which carries the
-sequencer's `act_ready` fix, through every stage from synthesis, three ECO
-stages included, and the whole sign-off. Its verdict is SIGNOFF OPEN: 26
-checks pass, DRC, LVS, routing, IR and every functional check among them,
-and slack and electrical fail only under their rows in signoff/pending.
-Hold passes in both modes at both corners. What is open, all in
-signoff/pending:
+sixteenth-pass (runs/sixteenth_pass.rst): `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` in a clean clone of c2dc89b, which lays out the
+sequencer's `act_ready` fix of b61ec3b with three ECO stages and four
+closing stages after them, and the whole sign-off. Its verdict is SIGNOFF
+OPEN: 27 checks pass, electrical, DRC, LVS, routing, IR and every
+functional check among them, and slack fails only under its row in
+signoff/pending. Hold passes in both modes at both corners. What is open,
+all in signoff/pending:
 
-- setup -0.251 ns at the slow corner in func (31 of 20,587 endpoints, TNS
-  -3.074 ns), in the map index's ratio multiplier behind the state word
-  register;
-- electrical: a buffer that the second ECO pass added for fanout drives
-  0.43 pF of routed wire against 0.30 pF (2.82 ns slew at its loads), and
-  eight buffers of the integrator's gated clock tree drive 16 loads
-  against 8;
+- setup -0.131 ns at the slow corner in func (4 of 20,587 endpoints, TNS
+  -0.238 ns), from `res_ready` into the result stage's held word. The
+  flow's ECO sessions read the constraints before the extraction and time
+  port paths from an earlier reference register than sign-off does, so the
+  flow's own report reads +0.014 ns;
 - the clear-arc paths from the reset copies into the SRAM enables,
-  -0.049 ns through two hold delay cells into `u_flow[0]`'s BIST write
+  -0.052 ns through two hold delay cells into `u_flow[0]`'s BIST write
   enable. The paths into `act_ready`, `map_ready` and `res_valid` meet
-  their output delays (+0.343 ns at `res_valid`);
-- grid electromigration on Metal1, 1.176 times the derated limit on 14
-  rail segments beside buf_16 cells of the clock tree, the worst beside one
-  of the integrator's 16-load tree buffers;
-- utilisation, 55.83% against 52%.
+  their output delays (+0.382 ns at `res_valid`);
+- grid electromigration on Metal1, 1.206 times the derated limit on 18
+  rail segments beside rail stacks in the integrator's channel;
+- utilisation, 55.09% against 52%.
 
-Run twelfth-pass (runs/twelfth_pass.rst) laid out the RTL before the
-`act_ready` fix and came closer: SIGNOFF OPEN on slack alone at -0.059 ns,
-with electrical passing. Its ECO ran on a routed block whose extraction
-read -1.417 ns before the ECO, against -1.893 ns here.
+Against run fifteenth-pass, which first laid out the fix, setup went from
+-0.251 to -0.131 ns, electrical now passes, utilisation fell from 55.83%
+to 55.09%, and Metal1 rose from 1.176 to 1.206. Run twelfth-pass
+(runs/twelfth_pass.rst), on the RTL before the fix, still holds the best
+setup, -0.059 ns, and the best Metal1, 0.949.
 
 The integration notes, the pin order, the electromigration and drop report
-and runs/signoff.csv describe run fifteenth-pass.
+and runs/signoff.csv describe run sixteenth-pass.
 
 Release 1.0 (doc/release.rst) went out from run ninth-pass.
 
@@ -60,11 +58,11 @@ b61ec3b gives 66,301 logic cells, buffers and ties aside, and 14 SRAMs,
 about twice the plan's estimate of 31,000 cells (runs/size.rst,
 runs/booth.rst). The outline is fixed at 2341.44 x 2336.04 um
 (5,469,697 um2, within the specification's 5,470,000 um2), and cells fill
-56% of the L against the 52% that set it.
+55% of the L against the 52% that set it.
 
 ## Targets
 
-Figures are from run fifteenth-pass (b61ec3b) unless a row says otherwise.
+Figures are from run sixteenth-pass (c2dc89b) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -78,22 +76,22 @@ Figures are from run fifteenth-pass (b61ec3b) unless a row says otherwise.
 | Coverage, lines and branches | 90% each | 99.5% and 98.7% | sign-off coverage |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,301 | synthesis; sign-off size passes |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.251 ns, TNS -3.074 ns (31 of 20,587 endpoints); -0.059 ns in run twelfth-pass, before the `act_ready` fix | sign-off slack |
-| Hold, both corners, both modes | 0 | met (+0.052 ns at the fast corner) | sign-off slack |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.131 ns, TNS -0.238 ns (4 of 20,587 endpoints); -0.059 ns in run twelfth-pass, before the `act_ready` fix | sign-off slack |
+| Hold, both corners, both modes | 0 | met (+0.050 ns at the fast corner) | sign-off slack |
 | Reset bound (2.5 ns) | 0 | met | sign-off slack |
-| Clock insertion delay | at most 3.0 ns | 2.674 ns, skew 0.776 ns; SRAM clock pins up to 2.625 ns, on the final SPEF at the slow corner | own script |
+| Clock insertion delay | at most 3.0 ns | 2.798 ns, skew 0.902 ns; SRAM clock pins up to 2.635 ns, on the final SPEF at the slow corner | own script |
 | Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off clocks |
-| Reset clear paths to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` | 0 | -0.049 ns over 104 pins with the tree's clocks propagated, into `u_flow[0]`'s BIST write enable through two hold delay cells; the three ports meet it (+0.343 ns at `res_valid`) | own script |
-| Slew, capacitance and fanout | within each limit | open: 432.5 fF on one ECO fanout buffer (2.82 ns slew at its loads), and 8 tree buffers of the integrator's gated clock with 16 loads | sign-off electrical |
-| Global route overflow | 0 | 0, 8.63 m of wire | global route |
-| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after each ECO pass; the sign-off's routing check passes | router; sign-off routing |
+| Reset clear paths to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` | 0 | -0.052 ns over 104 pins with the tree's clocks propagated, into `u_flow[0]`'s BIST write enable through two hold delay cells; the three ports meet it (+0.382 ns at `res_valid`) | own script |
+| Slew, capacitance and fanout | within each limit | within | sign-off electrical |
+| Global route overflow | 0 | 0, 8.63 m of wire before the ECO | global route |
+| Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after each ECO and closing pass; the sign-off's routing check passes | router; sign-off routing |
 | DRC on GDS | 0, no waiver | clean | sign-off DRC |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off LVS |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.30%, VSS 1.27% | own script on the sign-off run's files |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 1.176 times on 14 rail segments beside clock tree buf_16 cells (0.949 in run twelfth-pass); Metal5 up to 0.900 (u_state0's strap at the north-west tap); vias and TopMetal1 within; clock trunks at most 0.150 | own script |
-| Utilisation over the L | 52% | 55.83% on the fixed outline | own script |
+| Static IR drop at 1.25 x peak | at most 2% | VDD 1.31%, VSS 1.27% | own script on the sign-off run's files |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 1.206 times on 18 rail segments beside rail stacks in the integrator's channel (0.949 in run twelfth-pass); Metal5 up to 0.902 (u_state0's strap at the north-west tap); vias and TopMetal1 within; clock trunks at most 0.150 | own script |
+| Utilisation over the L | 52% | 55.09% on the fixed outline | own script |
 
-Surviving mutants (draw of commit 0f3317a, the same in runs twelfth-pass and fifteenth-pass). Six survive. Five are judged
+Surviving mutants (draw of commit 0f3317a, the same in runs twelfth-pass to sixteenth-pass). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
 
 - bit 11 of an inner entry of the integrator's new exhaust pressure chain,
@@ -202,7 +200,7 @@ Only a SIGNOFF PASS signs the block off.
 
     make synth          # synthesis
     make place          # floorplan, pins, scan replacement, grid, placement and repair
-    make layout         # clock tree, shift hold, routing, ECO, final database, views and GDS
+    make layout         # clock tree, shift hold, routing, ECO, closing passes, final database, views and GDS
     make handoff        # GDS, abstract, Liberty at three corners, netlist, SPEF and SDC in build/handoff
     make em-ir-report   # the electromigration and static drop tables from the whole sign-off run
     make signoff        # layout, the whole sign-off run and the own checks, listing every miss

@@ -67,3 +67,5 @@
 | [fourteenth-pass](fourteenth_pass.rst) | the same clone moved on to 16e16c4, stages up to detailed route kept by their stamps (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (FAIL: electrical, clocks, routing, DRC; OPEN: slack) | +0.005 first ECO estimate, -1.304 second ECO extracted, +0.021 second ECO estimate, -1.340 final (flow and sign-off) | 0.0, -10.3, 0.0, -31.4 | final +0.201 (fast +0.051); shift fast +0.051 | 0, wire 8.75 m (stages kept) | 0 router markers in each ECO route; routing check and DRC 1 Metal1 spacing error (M1.b) between two widened nets | not recorded | 55.75% |
 | [eco-recomputed](fourteenth_pass.rst) | bf9e9f6's first ECO pass on run fourteenth-pass's ECO shift database, the same as runs twelfth-pass to fourteenth-pass had (scratch, 8 threads) | first ECO pass, routed and extracted; second pass started, not finished | +0.009 repaired estimate, -0.30 extracted at `u_mapidx.throttle_high[18]` (run thirteenth-pass -0.316) | 0.0 | not measured | as twelfth-pass | 0 router markers, 0 open nets | not measured | not measured |
 | [fifteenth-pass](fifteenth_pass.rst) | b61ec3b (clean clone, moved on to ace991e during the first ECO pass and to 3e4e764 before the sign-off; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack, electrical); own checks fail on reset paths, grid EM (Metal1) and utilisation | -0.170 after placement repair, -0.280 after the tree, -0.769 at global route, -1.893 routed, -0.119 first ECO estimate, -0.250 second ECO extracted, -0.091 second ECO estimate, -0.251 final (flow and sign-off) | -1.6, -1.2, -28.2, -124.2, -0.43, -1.5, -0.17, -1.55 (flow), -3.07 (sign-off) | +0.181 after the tree (fast +0.050); final +0.117 (fast +0.052) | 0, wire 8.63 m | 0 router markers in every route; routing check and DRC clean | 1,445,609 | 55.83% |
+| [closing-trial](sixteenth_pass.rst) | closing stages of 2ee9837 and c2dc89b on a copy of run fifteenth-pass's hold database (scratch, 14 threads; an earlier trial at 4 to 6 threads tried the repair on estimates) | final database; sign-off of slack, electrical, power and IR only (slack open, electrical passes) | -0.252 after the tie and tree stage, -0.053 after the skew stage (both extracted), +0.014 flow report, -0.131 sign-off | -2.14, -0.10, 0.0, -0.24 | final +0.112 (fast +0.050) | as fifteenth-pass | 0 router markers in every route; DRC not run | 1,416,194 | 55.09% |
+| [sixteenth-pass](sixteenth_pass.rst) | RTL b61ec3b, flow c2dc89b (clean clone in three make invocations at 00b490f, 2ee9837 and c2dc89b, stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack); own checks fail on reset paths, grid EM (Metal1) and utilisation | -0.251 at the hold stage (as fifteenth-pass), -0.252 after the tie and tree stage, -0.053 after the skew stage, +0.014 flow report, -0.131 sign-off | -1.55, -2.14, -0.10, 0.0, -0.24 (sign-off) | final +0.112 (fast +0.050) | 0, wire 8.63 m (before the ECO) | 0 router markers in every route; routing check and DRC clean | 1,416,194 | 55.09% |
