@@ -1,3 +1,28 @@
+# SESSION
+# The port budgets count from the register nearest the clock's mean arrival. A closing stage reads its mode's
+# constraints after the extraction, as sign-off does, so that the register is picked on the routed clock wires.
+# Picked on estimates, the register for clk in run sixteenth-pass was 0.125 ns earlier than sign-off's, and the
+# paths from res_ready read 0.145 ns better than they signed off. Otherwise this opens a stage as
+# open_eco_stage does.
+proc open_closing_stage {input output extract} {
+  if {!$::env(ECO_REPAIR)} {
+    file copy -force $::build/5_2_detail_route.odb $::build/$output.odb
+    exit
+  }
+  load_stage $::build/$input
+  use_clock_wire_layer
+  file mkdir $::build/reports
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TREE_LAYERS)
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::build/${extract}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(MODE_SDC)
+}
+
 # FANOUT
 # A driver over the fanout limit keeps the loads nearest it, up to the limit, and a copy of it beside each further
 # group drives the rest from the same inputs. Loads are halved along the longer side of their box until each group

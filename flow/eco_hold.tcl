@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/eco_repair.tcl
 source $::env(FLOW_DIR)/closing.tcl
 set stage $::env(ECO_STAGE)
-open_eco_stage $::env(ECO_INPUT).odb $stage $::env(ECO_EXTRACT)
+open_closing_stage $::env(ECO_INPUT).odb $stage $::env(ECO_EXTRACT)
 
 # HOLD ON THE EXTRACTION
 # The port budgets count from the register nearest the clock's mean arrival, which the constraints pick over every
