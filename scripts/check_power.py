@@ -62,6 +62,7 @@ def read_lef(path):
     kinds = {}
     area = {}
     edge = {}
+    sheet = {}
     current = None
     for line in path.read_text().splitlines():
         words = line.split("#")[0].split()
@@ -81,8 +82,10 @@ def read_lef(path):
             area[current] = number(words[2].rstrip(";"), f"{path}: {current} CPERSQDIST")
         elif current is not None and words[0] == "EDGECAPACITANCE" and len(words) >= 2:
             edge[current] = number(words[1].rstrip(";"), f"{path}: {current} EDGECAPACITANCE")
+        elif current is not None and words[0] == "RESISTANCE" and len(words) >= 3 and words[1] == "RPERSQ":
+            sheet[current] = number(words[2].rstrip(";"), f"{path}: {current} RPERSQ")
     capacitance = {layer: (area[layer], edge[layer]) for layer in area if layer in edge}
-    return layers, kinds, limits, capacitance
+    return layers, kinds, limits, capacitance, sheet
 
 
 def read_layer_capacitance(path):
@@ -120,28 +123,34 @@ class Shapes:
         return found
 
 
-def read_grid(path):
+def read_grid(path, rail_layer, stack_cut):
     wires = defaultdict(Shapes)
     vias = defaultdict(Shapes)
     macros = Shapes()
     cells = Shapes()
     taps = defaultdict(list)
+    rails = {"wires": defaultdict(list), "stacks": defaultdict(list), "cells": []}
     for row in read_table(path, GRID_HEADER):
         net, kind, layer = row[0], row[1], row[2]
         box = tuple(number(value, f"{path}: {row}") for value in row[3:7])
         if kind == "wire":
             wires[net, layer].add(box, number(row[7], f"{path}: {row}"))
+            if layer == rail_layer:
+                rails["wires"][net].append((box, number(row[7], f"{path}: {row}")))
         elif kind == "via":
             vias[net, layer].add(box, int(number(row[8], f"{path}: {row}")))
+            if layer == stack_cut:
+                rails["stacks"][net].append(box)
         elif kind == "macro":
             macros.add(box, net)
         elif kind == "cell":
             cells.add(box, net)
+            rails["cells"].append((net.replace("\\", ""), box))
         elif kind == "tap":
             taps[net].append((layer, box))
         else:
             raise CheckError(f"{path}: unknown kind {kind!r}")
-    return (wires, vias, macros, cells), taps
+    return (wires, vias, macros, cells), taps, rails
 
 
 def read_solver_power(path):
@@ -174,6 +183,83 @@ def tap_currents(rows, region, path):
             total += abs(number(row[6], where))
             count += 1
     return total, count
+
+
+# RAILS
+# The solver joins each cell's supply pin to every rail node under it through 1 mOhm, so under a row of cells the
+# rail conducts several times better than its metal, and the pieces of rail between two cells carry current along
+# the row that the metal itself could not. The rails are worked out here on their own sheet resistance, from the
+# cells' power and places and the solver's voltage at each rail stack.
+def read_instance_power(path):
+    """Total power (W) of each instance in the sign-off's power table."""
+    if not path.is_file():
+        raise CheckError(f"missing instance power {path}")
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, None)
+        if header is None or "instance" not in header or "total_w" not in header:
+            raise CheckError(f"{path}: unexpected header {header}")
+        name_at, power_at = header.index("instance"), header.index("total_w")
+        power = {}
+        for number_, row in enumerate(reader, start=2):
+            if len(row) != len(header):
+                raise CheckError(f"{path}:{number_}: {len(row)} fields, expected {len(header)}")
+            power[row[name_at]] = number(row[power_at], f"{path}:{number_}")
+    if not power:
+        raise CheckError(f"{path}: no rows")
+    return power
+
+
+def rail_spans(ground, wire, width, stacks, loads, voltage_at, sheet):
+    """The spans of one rail between its ends and its stacks, each as (left, right, largest current, worst rail
+    voltage), currents in A. Loads are (x, current) of the cells on the rail. Between two stacks the rail is a
+    resistor with each end at the solver's voltage there, so the current at its ends is each load's share by
+    distance plus the current that the two voltages drive along it. A span at an open end of the rail sends all of
+    its loads into its one stack."""
+    x0, _, x1, _ = wire
+    ohms_per_um = sheet / width
+    sign = 1.0 if ground else -1.0
+    points = sorted(stacks)
+    if not points:
+        raise CheckError(f"rail at y {wire[1]:.3f} from x {x0:.3f} to {x1:.3f} has no stack")
+    loads = sorted(loads)
+    spans = []
+    bounds = [(x0, points[0], None, points[0])]
+    bounds += [(left, right, left, right) for left, right in zip(points, points[1:])]
+    bounds.append((points[-1], x1, points[-1], None))
+    for left, right, stack_left, stack_right in bounds:
+        inside = [(x, sign * current) for x, current in loads if left <= x < right]
+        total = sum(current for _, current in inside)
+        voltages = []
+        if stack_left is not None and stack_right is not None:
+            length = right - left
+            if length <= 0:
+                continue
+            start = -((voltage_at(stack_right) - voltage_at(stack_left)) / ohms_per_um +
+                      sum(current * (right - x) for x, current in inside)) / length
+            ends = (abs(start), abs(start + total))
+            voltage, position, flow = voltage_at(stack_left), left, start
+            for x, current in inside:
+                voltage -= ohms_per_um * flow * (x - position)
+                voltages.append(voltage)
+                position, flow = x, flow + current
+        elif stack_right is not None:
+            ends = (abs(total),)
+            voltage, position, flow = voltage_at(stack_right), right, total
+            for x, current in reversed(inside):
+                voltage += ohms_per_um * flow * (position - x)
+                voltages.append(voltage)
+                position, flow = x, flow - current
+        else:
+            ends = (abs(total),)
+            voltage, position, flow = voltage_at(stack_left), left, -total
+            for x, current in inside:
+                voltage -= ohms_per_um * flow * (x - position)
+                voltages.append(voltage)
+                position, flow = x, flow + current
+        worst = (max(voltages) if ground else min(voltages)) if voltages else None
+        spans.append((left, right, max(ends), worst))
+    return spans
 
 
 # CURRENTS
@@ -241,6 +327,12 @@ def main():
     parser.add_argument("--source", default="", help="name of the run and database, for the excerpt")
     parser.add_argument("--excerpt", type=Path)
     parser.add_argument("--figures", type=Path, help="the sign-off run's report.json, for the workload")
+    parser.add_argument("--instances", type=Path, help="the sign-off's power table of each instance; default: "
+                        "power/instances.tsv beside the IR folder")
+    parser.add_argument("--rail-layer", default="Metal1")
+    parser.add_argument("--pin-reach", type=float, default=10.0,
+                        help="how far from a stack (um) the nearest cell pin may lie to give its voltage")
+    parser.add_argument("--stack-cut", default="Via1")
     parser.add_argument("--title", help="title of the excerpt, which makes it a document of its own")
     args = parser.parse_args()
 
@@ -262,12 +354,12 @@ def main():
             say("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
         say(rule)
 
-    layers, kinds, density, lef_capacitance = read_lef(args.lef)
+    layers, kinds, density, lef_capacitance, sheet = read_lef(args.lef)
     cut_between = {}
     for index, layer in enumerate(layers[1:-1], start=1):
         if kinds[layer] == "CUT" and kinds[layers[index - 1]] == "ROUTING" and kinds[layers[index + 1]] == "ROUTING":
             cut_between[layers[index - 1], layers[index + 1]] = layer
-    grid, taps = read_grid(args.geometry / "grid.csv")
+    grid, taps, rails = read_grid(args.geometry / "grid.csv", args.rail_layer, args.stack_cut)
 
     # WORKLOAD
     # The sign-off run's figures give the bench's peak window and the power that the drop and currents come from.
@@ -292,9 +384,11 @@ def main():
     say()
     drops = []
     pins = set()
+    voltage_rows = {}
     for net in nets:
         path = args.ir / f"{net}.voltage.csv"
         rows = read_table(path, VOLTAGE_HEADER)
+        voltage_rows[net] = rows
         ground = net.upper().startswith("VSS") or net.upper().startswith("GND")
         worst = None
         for number_, row in enumerate(rows, start=2):
@@ -348,9 +442,10 @@ def main():
         unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
         where = f"{net} ({place[0]:.1f}, {place[1]:.1f})" if place else "-"
         derated = args.em_fraction * density[layer]
-        layer_rows.append([layer, f"{density[layer]:g} {unit}", f"{derated:.3g}", entry["count"],
+        name = f"{layer} (solver)" if layer == args.rail_layer else layer
+        layer_rows.append([name, f"{density[layer]:g} {unit}", f"{derated:.3g}", entry["count"],
                            f"{ratio * derated:.3f}", f"{worst_current:.3f}", f"{ratio:.3f}", entry["over"], where])
-        if entry["over"]:
+        if entry["over"] and layer != args.rail_layer:
             failures.append(f"{layer}: {entry['over']} segments over {args.em_fraction:.0%} of the limit, worst "
                             f"{ratio:.2f}")
     table(["Layer", "LEF limit", f"At {args.em_fraction:.0%}", "Judged", f"Worst at {args.scale} x",
@@ -361,6 +456,86 @@ def main():
     say()
     say("Segments not judged as grid: " + ", ".join(f"{count} {kind}" for kind, count in sorted(others.items())
                                                    if kind not in ("wire", "via", "wire across shapes")))
+
+    # RAILS
+    say()
+    say(f"{args.rail_layer} rails between stacks at {args.scale} x peak, on the rails' own resistance")
+    say()
+    say(f"The solver's {args.rail_layer} row above is not judged, because it joins each cell's supply pin to every "
+        f"rail node under the pin through 1 mOhm, which takes most of a row's length out of its resistance. The "
+        f"rails are judged here instead, each span between two stacks as a resistor that carries its cells' current "
+        f"to the stacks, by share of distance, and the current that the solver's voltages at the two stacks drive "
+        f"along it.")
+    say()
+    if args.rail_layer not in sheet:
+        raise CheckError(f"no RPERSQ for {args.rail_layer} in {args.lef}")
+    instances = args.instances or args.ir.parent / "power" / "instances.tsv"
+    power = read_instance_power(instances)
+    unpowered = [name for name, _ in rails["cells"] if name not in power]
+    if unpowered:
+        raise CheckError(f"{len(unpowered)} cells have no power in {instances}, first {unpowered[0]}")
+    edges = defaultdict(list)
+    for name, (x0, y0, x1, y1) in rails["cells"]:
+        for y in (y0, y1):
+            edges[round(y, 3)].append(((x0 + x1) / 2, power[name] / args.supply))
+    span_rows = []
+    judged_spans = 0
+    over_spans = 0
+    worst_rail = {}
+    for net in nets:
+        ground = net.upper().startswith("VSS") or net.upper().startswith("GND")
+        terminals = defaultdict(list)
+        for row in voltage_rows[net]:
+            x, y = float(row[3]), float(row[4])
+            terminals[round(y)].append((x, y, float(row[5])))
+        for (x0, y0, x1, y1), width in rails["wires"][net]:
+            middle = round((y0 + y1) / 2, 3)
+            stacks = sorted({round((box[0] + box[2]) / 2, 3) for box in rails["stacks"][net]
+                             if y0 - TOLERANCE <= (box[1] + box[3]) / 2 <= y1 + TOLERANCE
+                             and x0 - TOLERANCE <= (box[0] + box[2]) / 2 <= x1 + TOLERANCE})
+            loads = [(x, current) for x, current in edges.get(middle, ()) if x0 <= x <= x1]
+
+            # The solver's voltage at a stack is that of the nearest cell pin on the rail.
+            def voltage_at(x, middle=middle, terminals=terminals, net=net):
+                nearest = None
+                for key in (round(middle) - 1, round(middle), round(middle) + 1):
+                    for px, py, volts in terminals.get(key, ()):
+                        if abs(py - middle) <= 0.7 and (nearest is None or abs(px - x) < nearest[0]):
+                            nearest = (abs(px - x), volts)
+                if nearest is None or nearest[0] > args.pin_reach:
+                    raise CheckError(f"{net} rail at y {middle:.3f}: no cell pin within {args.pin_reach} um of the "
+                                     f"stack at x {x:.3f}")
+                return nearest[1]
+
+            for left, right, current, volts in rail_spans(ground, (x0, y0, x1, y1), width, stacks, loads, voltage_at,
+                                                          sheet[args.rail_layer]):
+                judged_spans += 1
+                ratio = current * 1000 * args.scale / (args.em_fraction * density[args.rail_layer] * width)
+                if ratio > 1:
+                    over_spans += 1
+                span_rows.append((ratio, net, middle, left, right, current * 1000 * args.scale))
+                if volts is not None:
+                    drop = volts if ground else args.supply - volts
+                    if net not in worst_rail or drop > worst_rail[net][0]:
+                        worst_rail[net] = (drop, middle, left, right)
+    if judged_spans == 0:
+        raise CheckError(f"no {args.rail_layer} rail span to judge")
+    span_rows.sort(reverse=True)
+    table(["Net", "Rail (um)", "Span (um)", f"Current at {args.scale} x (mA)", "Ratio"],
+          [[net, f"{middle:.2f}", f"{left:.1f} to {right:.1f}", f"{current:.3f}", f"{ratio:.3f}"]
+           for ratio, net, middle, left, right, current in span_rows[:8]])
+    say()
+    say(f"{judged_spans} spans, {over_spans} over the limit. Along the rails, the worst drop at {args.scale} x peak "
+        "is " + ", ".join(f"{worst_rail[net][0] * args.scale * 1000:.2f} mV on {net} (rail {worst_rail[net][1]:.2f}, "
+                          f"{worst_rail[net][2]:.1f} to {worst_rail[net][3]:.1f})" for net in nets if net in worst_rail)
+        + ".")
+    if over_spans:
+        failures.append(f"{args.rail_layer} rails: {over_spans} spans over {args.em_fraction:.0%} of the limit, "
+                        f"worst {span_rows[0][0]:.2f}")
+    for net in nets:
+        if net in worst_rail and worst_rail[net][0] * args.scale * 1000 > limit_mv:
+            failures.append(f"{net} rail drops {worst_rail[net][0] * args.scale * 1000:.1f} mV at {args.scale} x "
+                            f"peak, over {limit_mv:.1f} mV")
 
     # SUPPLY TAPS
     # The solver holds a square of the tap's width, centred on the tap, at the supply. The currents leaving those

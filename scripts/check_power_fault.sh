@@ -22,6 +22,11 @@ import csv, pathlib, re, sys
 source, work = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
 good = work / "good"
 good.mkdir()
+(work / "power").mkdir()
+rows = list(csv.reader(open(source.parent / "power/instances.tsv"), delimiter="\t"))
+for row in rows[1:]:
+    row[-1] = f"{float(row[-1]) / 100:.6e}"
+csv.writer(open(work / "power/instances.tsv", "w", newline=""), delimiter="\t").writerows(rows)
 for net in ("VDD", "VSS"):
     rows = list(csv.reader(open(source / f"{net}.voltage.csv")))
     for row in rows[1:]:
@@ -49,12 +54,12 @@ cp "$work/geometry/trunks.csv" "$work/geometry/trunks.measured.csv"
 
 run() {
   python3 scripts/check_power.py --ir "$1" --geometry "$work/geometry" --lef "$platform/lef/sg13g2_tech.lef" \
-    --rc "$platform/setRC.tcl"
+    --rc "$platform/setRC.tcl" --instances "${2:-$work/power/instances.tsv}"
 }
 
 expect_failure() {
-  local name=$1 folder=$2
-  if run "$folder" > "$work/$name.log" 2>&1; then
+  local name=$1 folder=$2 instances=${3:-}
+  if run "$folder" $instances > "$work/$name.log" 2>&1; then
     echo "check_power passed on $name"
     missed=$((missed + 1))
   else
@@ -104,6 +109,19 @@ expect_failure missing_log "$work/missing_log"
 cp -r "$work/good" "$work/missing_file"
 rm "$work/missing_file/VSS.current.csv"
 expect_failure missing_file "$work/missing_file"
+
+# The rails are judged from the power table, so a cell that draws 5 mA must fail its rail, and a table that
+# leaves a cell out must stop the check.
+python3 - "$work/power/instances.tsv" "$work/hot_cell.tsv" "$work/short_table.tsv" <<'PYTHON'
+import csv, sys
+rows = list(csv.reader(open(sys.argv[1]), delimiter="\t"))
+hot = [list(row) for row in rows]
+hot[1][-1] = "6.0e-03"
+csv.writer(open(sys.argv[2], "w", newline=""), delimiter="\t").writerows(hot)
+csv.writer(open(sys.argv[3], "w", newline=""), delimiter="\t").writerows(rows[:1] + rows[2:])
+PYTHON
+expect_failure hot_cell "$work/good" "$work/hot_cell.tsv"
+expect_failure short_table "$work/good" "$work/short_table.tsv"
 
 python3 - "$work/geometry/trunks.good.csv" "$work/geometry/trunks.csv" <<'PYTHON'
 import csv, sys
