@@ -52,10 +52,19 @@ proc leaf_sinks {driver} {
   return $sinks
 }
 
+# Hold into a flop's scan data pin does not stop a leaf. The hold repair below buffers that pin alone, which no
+# func path passes. In a trial of these stages with the constraints read after the extraction, such a scan path
+# from u_integ kept the delay cell off the leaf of u_result.word_held[51], the worst endpoint.
 proc leaf_slacks {sinks} {
   set into [worst_slack max slow -to $sinks]
   set launch [worst_slack max slow -from $sinks]
-  set hold [expr {min([worst_slack min fast -to $sinks], [worst_slack min slow -to $sinks]) - $::env(HOLD_SLACK_MARGIN)}]
+  set pins {}
+  foreach pin [get_pins -of_objects $sinks -filter "direction == input"] {
+    if {![regexp {/SC[DE]$} [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  set hold [expr {min([worst_slack min fast -to $pins], [worst_slack min slow -to $pins]) - $::env(HOLD_SLACK_MARGIN)}]
   return [list $into $launch $hold]
 }
 
