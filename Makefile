@@ -141,7 +141,7 @@ eco_hold_extract: eco_second
 
 eco_hold: eco_hold_extract
 	@$(STAGE) 5_5_eco_hold --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
-	  --input $(FLOW_BUILD)/5_4_eco.odb $(ECO_HOLD_SPEF) flow/eco_hold.tcl flow/closing.tcl flow/eco_repair.tcl \
+	  --input $(FLOW_BUILD)/5_4_eco.odb $(ECO_HOLD_SPEF) flow/eco_hold.tcl flow/closing.tcl flow/skew.tcl flow/eco_repair.tcl \
 	  flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_5_eco_hold.odb -- env ECO_INPUT=5_4_eco ECO_STAGE=5_5_eco_hold \
 	  ECO_EXTRACT=5_5_eco CORNERS=fast MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/eco_hold.tcl
 
@@ -170,7 +170,7 @@ skew_extract: close
 
 skew: skew_extract
 	@$(STAGE) 5_7_skew --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_6_close.odb $(SKEW_SPEF) flow/eco_skew.tcl \
-	  flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_7_skew.odb -- env ECO_INPUT=5_6_close \
+	  flow/closing.tcl flow/skew.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_7_skew.odb -- env ECO_INPUT=5_6_close \
 	  ECO_STAGE=5_7_skew ECO_EXTRACT=5_7_eco $(OPENROAD) flow/eco_skew.tcl
 
 close_hold_extract: skew
@@ -179,7 +179,7 @@ close_hold_extract: skew
 
 close_hold: close_hold_extract
 	@$(STAGE) 5_8_close_hold --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_7_skew.odb $(CLOSE_HOLD_SPEF) \
-	  flow/eco_hold.tcl flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_8_close_hold.odb -- \
+	  flow/eco_hold.tcl flow/closing.tcl flow/skew.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_8_close_hold.odb -- \
 	  env ECO_INPUT=5_7_skew ECO_STAGE=5_8_close_hold ECO_EXTRACT=5_8_eco $(OPENROAD) flow/eco_hold.tcl
 
 close_shift_extract: close_hold
@@ -189,7 +189,7 @@ close_shift_extract: close_hold
 
 close_shift: close_shift_extract
 	@$(STAGE) 5_9_close_shift --section $(CLOSE_SECTIONS) --input $(FLOW_BUILD)/5_8_close_hold.odb $(CLOSE_SHIFT_SPEF) \
-	  flow/eco_hold.tcl flow/closing.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_9_close_shift.odb -- \
+	  flow/eco_hold.tcl flow/closing.tcl flow/skew.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_9_close_shift.odb -- \
 	  env ECO_INPUT=5_8_close_hold ECO_STAGE=5_9_close_shift ECO_EXTRACT=5_9_eco CORNERS=fast MODE_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) flow/eco_hold.tcl
 

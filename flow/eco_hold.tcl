@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/clocked.tcl
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/eco_repair.tcl
 source $::env(FLOW_DIR)/closing.tcl
+source $::env(FLOW_DIR)/skew.tcl
 set stage $::env(ECO_STAGE)
 open_closing_stage $::env(ECO_INPUT).odb $stage $::env(ECO_EXTRACT)
 
@@ -29,9 +30,16 @@ report_fast_hold ${stage}_before
 set cells [record_cells]
 set nets [record_nets]
 
-# In func the cells on the paths under the margin are sized once more on this extraction.
+# In func the leaves of endpoints that still miss on this extraction are delayed once more, as in the skew stage,
+# and the cells on the paths under the margin are sized once more. In a trial of these stages the skew stage's
+# route took u_result.word_held[16] from +0.01 ns on its estimate to -0.106 ns, and its leaf had no delay cell.
 if {[file tail $::env(MODE_SDC)] eq "mvem_func.sdc"} {
   report_stage_timing ${stage}_before
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::build/$::env(ECO_EXTRACT)_$corner.spef
+  }
+  puts "eco: leaves behind a delay cell [skew_leaves]"
   size_on_extraction
   puts "eco: flops buffered [buffer_heavy_flops]"
   reload_extraction $nets
