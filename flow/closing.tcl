@@ -125,9 +125,12 @@ proc split_fanout {nets limit pattern share} {
 }
 
 # TIMING QUERIES
+# Paths come one path group at a time, and the asynchronous group's recovery paths can come before the clock's, so
+# they are sorted by slack. Unsorted, the leaf of u_result.word_held[16] read +0.345 ns, the recovery slack of
+# another sink on its leaf, where its own endpoint missed by 0.106 ns.
 proc worst_path {side scene args} {
   return [lindex [find_timing_paths -path_delay $side -scene $scene -group_path_count 1 -endpoint_path_count 1 \
-    {*}$args] 0]
+    -sort_by_slack {*}$args] 0]
 }
 
 proc worst_slack {side scene args} {
