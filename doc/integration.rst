@@ -4,9 +4,10 @@ Cubeb-MVEM integration notes
 ``mvem`` is one flat hard block in IHP SG13G2 on an L-shaped outline, with
 14 SRAMs, a core clock of 133 MHz and a register ring on its own clock. These
 notes give the chip team what it needs to place, supply, time and test the
-block. The figures come from run sixteenth-pass and its final database,
-unless a row or sentence names another run. The block is not signed off.
-Its sign-off is open on setup, and the open items are listed at the end.
+block. The figures come from run seventeenth-pass and its final database,
+unless a row or sentence names another run. The sign-off command passes
+the block, but three of the project's own checks fail, so the block is not
+signed off. The open items are listed at the end.
 
 Outline and keep-outs
 ---------------------
@@ -86,11 +87,11 @@ TopMetal2         not used; left to the chip's rails
 Each Metal5 strap lies midway between two rails, so a pair repeats every
 four rows. The rails join the narrow TopMetal1 straps through via stacks.
 Under the six wide TopMetal1 straps (the west feeder and the south tap
-pairs) the grid stage removes those stacks, 5,710 vias in run sixteenth-pass,
+pairs) the grid stage removes those stacks, 5,710 vias in run seventeenth-pass,
 so the rails there are fed from the narrow straps on either side.
 
 The grid also leaves out the stacks within 30 um of either end of a channel
-between two macros, 920 vias in 12 zones in run sixteenth-pass. A stack's pads take
+between two macros, 920 vias in 12 zones in run seventeenth-pass. A stack's pads take
 two or three of every nine Metal3 and Metal5 tracks, and the channels'
 wires are densest where they pass the macros' ends. The rails in an end
 zone are fed from the straps further into the channel.
@@ -103,7 +104,7 @@ the notch, and is drawn 1 um deep from its edge. Each pin centre lies on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3), so pins
 set 2 um apart sit 1.92 or 2.40 um apart on Metal2 and 1.68 or 2.10 um
 apart on Metal3. The pin order, with each port's edge, layer, centre and
-place along the edge, is generated from run sixteenth-pass's final database
+place along the edge, is generated from run seventeenth-pass's final database
 by ``make pin-order`` into doc/pin_order.csv. The script fails if a port of
 the interface document is missing or on the wrong edge. The spans below are
 pin centres.
@@ -126,27 +127,27 @@ Supply taps
 The chip's TopMetal2 rails drop onto ten TopMetal1 pads of 14 x 20 um, five
 a rail, which are the block's only supply pins. Three sit on the west feeder
 at 1/6, 1/2 and 5/6 of the height and two on the south edge at 1/4 and 3/4
-of the width. The pad centres below are those of run sixteenth-pass's grid
+of the width. The pad centres below are those of run seventeenth-pass's grid
 stage, and the sign-off's IR sources match them.
 
 The currents are each tap's share at the peak workload (the bench's surge
 window from 71,096 to 74,936 ns, 189.8 mW at the typical corner), from the
-IR files of run sixteenth-pass's whole sign-off. The power run reads only the
+IR files of run seventeenth-pass's whole sign-off. The power run reads only the
 SRAMs' typical Liberty, which gave them 20.7 mW, so every current and drop
 here is an estimate in that share.
 
 ====  =====  ================  ============  ==============  ==============
 Rail  Edge   Pad centre (um)   At peak (mA)  At 1.25 x (mA)  TopMetal2 (um)
 ====  =====  ================  ============  ==============  ==============
-VDD   west   (11.80, 389.34)   18.13         22.66           2.36
-VDD   west   (11.80, 1168.02)  33.40         41.75           4.35
-VDD   west   (11.80, 1946.70)  47.38         59.23           6.17
-VDD   south  (576.36, 10.00)   25.53         31.92           3.32
+VDD   west   (11.80, 389.34)   18.15         22.69           2.36
+VDD   west   (11.80, 1168.02)  33.42         41.77           4.35
+VDD   west   (11.80, 1946.70)  47.39         59.23           6.17
+VDD   south  (576.36, 10.00)   25.56         31.95           3.33
 VDD   south  (1747.08, 10.00)  33.72         42.15           4.39
-VSS   west   (29.80, 389.34)   19.78         24.72           2.58
-VSS   west   (29.80, 1168.02)  34.76         43.45           4.53
+VSS   west   (29.80, 389.34)   19.82         24.78           2.58
+VSS   west   (29.80, 1168.02)  34.77         43.46           4.53
 VSS   west   (29.80, 1946.70)  44.50         55.63           5.79
-VSS   south  (594.36, 10.00)   23.65         29.56           3.08
+VSS   south  (594.36, 10.00)   23.67         29.59           3.08
 VSS   south  (1765.08, 10.00)  35.48         44.35           4.62
 ====  =====  ================  ============  ==============  ==============
 
@@ -165,13 +166,16 @@ IR budget
 Drops add down the hierarchy, so the chip's budget must hold the block's
 share as well as its own rails. The block is given 2% of 1.2 V per rail at
 1.25 x peak (24.0 mV), which is 1.6% at peak. The drops below are run
-sixteenth-pass's, from the same IR files.
+seventeenth-pass's, from the same IR files. The VSS drop at 1.25 x peak
+adds the rails' own resistance within each span between two stacks to the
+solver's voltages at the stacks, since the solver's cell pins bridge most of
+each rail (runs/rail_current.rst).
 
 ====  =================  =====================  =====================
 Rail  Drop at peak       Drop at 1.25 x peak    Share of its 2% used
 ====  =================  =====================  =====================
-VDD   12.54 mV (1.05%)   15.68 mV (1.31%)       65%
-VSS   12.19 mV (1.02%)   15.23 mV (1.27%)       63%
+VDD   12.55 mV (1.05%)   15.68 mV (1.31%)       65%
+VSS   12.19 mV (1.02%)   16.50 mV (1.38%)       69%
 ====  =================  =====================  =====================
 
 The solver held every tap at exactly the rail voltage. Any difference
@@ -198,20 +202,21 @@ corner takes it with the wire capacitance scaled (1.12 slow, 0.88 fast):
 =========  ======================  ================  =========
 Clock      Corner                  Latency (ns)      Skew (ns)
 =========  ======================  ================  =========
-clk        slow (1.08 V, 125 C)    1.72 to 2.80      1.08
+clk        slow (1.08 V, 125 C)    1.72 to 3.01      1.30
 clk        fast (1.32 V, -40 C)    0.73 to 1.31      0.58
-ring_clk   slow                    1.46 to 1.82      0.35
+ring_clk   slow                    1.46 to 1.81      0.35
 ring_clk   fast                    0.67 to 0.84      0.17
 =========  ======================  ================  =========
 
-The clk insertion delay of 2.80 ns at the slow corner is within the
-specification's 3.0 ns limit (Floorplan section). The project's own clock
-tree check (``make check-clock-tree``) on the final database and its slow
-SPEF passes. The clk register sinks lie between 1.896 and 2.798 ns (skew
-0.902 ns), the SRAM clock pins between 2.219 and 2.635 ns, and ring_clk's
-registers between 1.618 and 1.818 ns. The latest registers sit behind the
-delay cells that the closing stages put in front of 14 leaf buffers, to
-give endpoints that missed setup a later clock.
+The clk insertion delay of 3.01 ns at the slow corner is over the
+specification's 3.0 ns limit (Floorplan section), and the project's own
+clock tree check (``make check-clock-tree``) on the final database and its
+slow SPEF fails. The clk register sinks lie between 1.896 and 3.014 ns
+(skew 1.118 ns), the SRAM clock pins between 2.222 and 2.638 ns, and
+ring_clk's registers between 1.616 and 1.814 ns. The closing stages put
+delay cells in front of 39 tree buffers, to give endpoints that missed
+setup a later clock. The six registers over 3.0 ns share one leaf, behind a
+dlygate4sd3_1, and the next register arrives at 2.793 ns.
 
 The timing views carry the tree's latency in their arcs and give it as
 clock tree paths, with the source latency left to the chip. The figures
@@ -220,11 +225,11 @@ below span both edges:
 =========  ======  ==================  ==================
 Clock      Corner  Min tree path (ns)  Max tree path (ns)
 =========  ======  ==================  ==================
-clk        slow    1.42 to 1.46        2.23 to 2.31
-clk        fast    0.66 to 0.67        1.12 to 1.15
-clk        typ     0.95 to 0.96        1.54 to 1.59
-ring_clk   slow    1.15 to 1.16        1.34 to 1.35
-ring_clk   fast    0.61                0.70 to 0.71
+clk        slow    1.42 to 1.46        2.46 to 2.52
+clk        fast    0.67                1.13 to 1.15
+clk        typ     0.95 to 0.96        1.58 to 1.62
+ring_clk   slow    1.15 to 1.16        1.34
+ring_clk   fast    0.61                0.70
 ring_clk   typ     0.82                0.95 to 0.96
 =========  ======  ==================  ==================
 
@@ -233,11 +238,12 @@ The block's port budgets (3.0 ns on the host streams, 4.1 ns on
 ports) count from the mean arrival of the block's own tree, so the chip's
 launching and capturing registers must see the clock at about that latency.
 The project's view wrapper gives the block its clocks with no latency of
-their own. On run sixteenth-pass's views (``make check-views``) its worst
-hold slack at the ports is -1.263 ns slow, -0.652 ns fast and -0.876 ns
+their own. On run seventeenth-pass's views (``make check-views``) its worst
+hold slack at the ports is -1.265 ns slow, -0.655 ns fast and -0.879 ns
 typical, of the order of the tree's minimum path, which shows the size of
-the balancing the chip's tree must do. Its worst setup slack is +0.008 ns
-slow.
+the balancing the chip's tree must do. Its worst setup slack is -0.198 ns
+slow, where run sixteenth-pass's views gave +0.008 ns. That path was not
+traced.
 
 Note that the timing views must be used with propagated clocks. With ideal
 clocks OpenSTA takes the clock tree paths back out of every arc. In run
@@ -291,7 +297,7 @@ trace of the final database from each ``scan_in`` port gives the same.
 The final netlist holds 9,562 scan flops (9,102 ``sdfrbpq_1`` and 460
 ``sdfrbpq_2``). Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks or ends on a synchroniser's first stage. The project's
-scan flush (``make check-scan``) on run sixteenth-pass's final database shifted
+scan flush (``make check-scan``) on run seventeenth-pass's final database shifted
 patterns through all eight chains with 0 bits wrong.
 
 Memory BIST runs in func mode. It starts when the ring loads the hold rank
@@ -299,7 +305,7 @@ with ``bist_run`` (bit 132) set, runs March C- on all 14 SRAMs, and reports
 ``bist_done``, ``bist_fail`` and one fail bit per SRAM in the status
 snapshot. It leaves every SRAM cleared, so the maps, tables and state must
 be loaded again. The sign-off's netlist simulation passed 24 of 24 runs
-on run sixteenth-pass's synthesised and final netlists, BIST included.
+on run seventeenth-pass's synthesised and final netlists, BIST included.
 
 Register ring
 -------------
@@ -348,55 +354,52 @@ scales its own.
 What was run
 ------------
 
-Run sixteenth-pass was made in a clean clone with ``make signoff
-NUM_CORES=14 SIGNOFF_FLAGS=--record`` at c2dc89b, after two earlier
-invocations in the same clone (``make eco_hold`` at 00b490f and ``make
-signoff`` at 2ee9837) had built the stages that it kept by their stamps,
-as its record in runs/ lists. Its views were written by the flow's own
-finish, views and GDS stages, as the 6_final files of its build folder, and
-``make handoff`` copies them under the names in the table above. We read
-the outline, the notch, the SRAMs and the pins above from the final
-database, the abstract and the GDS themselves.
+Run seventeenth-pass was made with ``make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record`` at 4141c2a in the clone of run sixteenth-pass,
+whose stages through the ECO passes it kept by their stamps, after four
+earlier invocations in the same clone had built the closing stages, as its
+record in runs/ lists. Its views were written by the flow's own finish,
+views and GDS stages, as the 6_final files of its build folder, and ``make
+handoff`` copies them under the names in the table above. We read the
+outline, the notch, the SRAMs and the pins above from the final database,
+the abstract and the GDS themselves.
 
 The read-back check (``make check-views``) passed every part on these
 views: the abstract's 213 pins against the database, the Liberty as a
 black box at three corners, each SPEF on the final database, both SDC
 files with the netlist, and the GDS's top cell, SRAM masters and notch.
 Its fault cases (``make check-views-fault``) were not run on these views.
-The finish stage itself reports setup at +0.014 ns and hold at +0.112 ns
-at the slow corner, and setup at +1.523 ns and hold at +0.050 ns at the
-fast corner, in func mode on its own extraction. Its port paths count from
-a reference register picked before the extraction was read, and sign-off's
-pick, made after it, gives -0.131 ns at the slow corner on the paths from
-``res_ready``. Not run on these views: a chip-level placement and route
+The finish stage itself reports setup at +0.020 ns and hold at +0.187 ns
+at the slow corner, and setup at +1.525 ns and hold at +0.050 ns at the
+fast corner, in func mode on its own extraction, as sign-off does. Not run on these views: a chip-level placement and route
 against the abstract, a merge of the GDS into a chip, and timing of the
 shift mode at the chip level.
 
 Open items
 ----------
 
-The sign-off verdict of run sixteenth-pass is SIGNOFF OPEN, with slack open
-under its pending row and 27 checks passed, electrical, DRC, LVS, routing,
-antenna, IR, clocks and every functional check among them. Hold is met at
-every corner in both modes (+0.050 ns at the fast corner), and so are
-recovery and the 2.5 ns reset bound. Three of the project's own checks,
-which ``make signoff`` runs on the final database after the sign-off, also
-fail.
+The sign-off verdict of run seventeenth-pass is SIGNOFF PASS, with 28
+checks passed, slack, electrical, DRC, LVS, routing, antenna, IR, clocks and
+every functional check among them. Setup is +0.020 ns at the slow corner
+and hold +0.050 ns at the fast corner in both modes, and recovery and the
+2.5 ns reset bound are met. Three of the project's own checks, which
+``make signoff`` runs on the final database after the sign-off, fail.
 
 ==================  =======  ===========================================================
-Check               Result   Figure (run sixteenth-pass)
+Check               Result   Figure (run seventeenth-pass)
 ==================  =======  ===========================================================
-slack               open     setup -0.131 ns at the slow corner in func, 4 of 20,587
-                             endpoints (TNS -0.238 ns), from ``res_ready`` to
-                             ``u_result.word_held[51]``
+check-clock-tree    fail     six registers of ``u_integ`` at 3.014 ns against 3.0 ns,
+                             all behind one delay cell of the skew stage
 check-reset-paths   fail     -0.052 ns from ``u_mbist_reset.copy`` through two hold
                              delay cells into ``u_flow[0]``'s BIST write enable;
                              ``act_ready``, ``map_ready`` and ``res_valid`` meet
-                             their output delays (+0.382 ns at ``res_valid``)
-check-power-final   fail     Metal1 at 1.206 times its derated limit on 18 rail
-                             segments beside rail stacks in the integrator's
-                             channel; every other layer and via is within, and drop
-                             is 1.31% (VDD) at 1.25 x peak
-check-utilisation   fail     55.09% over the L against 52% (1,416,194 um2 of cells
+                             their output delays (+0.425 ns at ``res_valid``)
+check-utilisation   fail     55.12% over the L against 52% (1,417,201 um2 of cells
                              and 780,223 um2 of SRAMs)
 ==================  =======  ===========================================================
+
+The own power check passes, with the Metal1 rails judged span by span on
+their own metal at 0.863 at most. The grid solver's own rail pieces read
+1.203, because it joins each cell's supply pin to every rail node under the
+pin through 1 mOhm, and that reading stays open in signoff/pending as a
+fault of the tool (runs/rail_current.rst).

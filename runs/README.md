@@ -69,3 +69,5 @@
 | [fifteenth-pass](fifteenth_pass.rst) | b61ec3b (clean clone, moved on to ace991e during the first ECO pass and to 3e4e764 before the sign-off; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack, electrical); own checks fail on reset paths, grid EM (Metal1) and utilisation | -0.170 after placement repair, -0.280 after the tree, -0.769 at global route, -1.893 routed, -0.119 first ECO estimate, -0.250 second ECO extracted, -0.091 second ECO estimate, -0.251 final (flow and sign-off) | -1.6, -1.2, -28.2, -124.2, -0.43, -1.5, -0.17, -1.55 (flow), -3.07 (sign-off) | +0.181 after the tree (fast +0.050); final +0.117 (fast +0.052) | 0, wire 8.63 m | 0 router markers in every route; routing check and DRC clean | 1,445,609 | 55.83% |
 | [closing-trial](sixteenth_pass.rst) | closing stages of 2ee9837 and c2dc89b on a copy of run fifteenth-pass's hold database (scratch, 14 threads; an earlier trial at 4 to 6 threads tried the repair on estimates) | final database; sign-off of slack, electrical, power and IR only (slack open, electrical passes) | -0.252 after the tie and tree stage, -0.053 after the skew stage (both extracted), +0.014 flow report, -0.131 sign-off | -2.14, -0.10, 0.0, -0.24 | final +0.112 (fast +0.050) | as fifteenth-pass | 0 router markers in every route; DRC not run | 1,416,194 | 55.09% |
 | [sixteenth-pass](sixteenth_pass.rst) | RTL b61ec3b, flow c2dc89b (clean clone in three make invocations at 00b490f, 2ee9837 and c2dc89b, stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (OPEN: slack); own checks fail on reset paths, grid EM (Metal1) and utilisation | -0.251 at the hold stage (as fifteenth-pass), -0.252 after the tie and tree stage, -0.053 after the skew stage, +0.014 flow report, -0.131 sign-off | -1.55, -2.14, -0.10, 0.0, -0.24 (sign-off) | final +0.112 (fast +0.050) | 0, wire 8.63 m (before the ECO) | 0 router markers in every route; routing check and DRC clean | 1,416,194 | 55.09% |
+| [rail-current](rail_current.rst) | 77c0e86's own power check on run sixteenth-pass's sign-off IR files, and two solver trials on a copy of its IR session | IR files only: Metal1 1.206 on the solver's pieces, 0.857 on the rail spans | as sixteenth-pass | as sixteenth-pass | as sixteenth-pass | as sixteenth-pass | as sixteenth-pass | as sixteenth-pass | as sixteenth-pass |
+| [seventeenth-pass](seventeenth_pass.rst) | RTL b61ec3b, flow 9b8479c (run sixteenth-pass's clone in five make invocations from ef69d55 to 4141c2a, stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (PASS); own checks fail on clock insertion (3.014 ns), reset paths and utilisation | -0.252 after the tie and tree stage, -0.043 after the skew stage (both extracted), +0.021 func hold pass estimate, +0.020 flow report and sign-off | -4.18, -0.10, 0.0, 0.0 | final +0.187 (fast +0.050) | 0, wire 8.63 m (before the ECO) | 0 router markers in every route; routing check and DRC clean | 1,417,201 | 55.12% |
