@@ -169,7 +169,10 @@ What is next
 ------------
 
 - Hold each delayed leaf's sinks to the 3.0 ns insertion limit in the skew
-  rounds, and run the closing stages again.
+  rounds, and run the closing stages again. In a session on the final
+  database and extraction, a dlygate4sd2_1 in place of the leaf's
+  dlygate4sd3_1 brings its six registers to 2.697 ns and leaves the worst
+  path into its sinks at +0.142 ns (+0.429 ns with the larger cell).
 - Stacks at the channel ends of the integrator's channel, where the rail
   spans run to 151 um and hold the least margin.
 - Share the RESET_B ties in synthesis or at scan insertion, so that
