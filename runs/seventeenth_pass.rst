@@ -74,7 +74,7 @@ check of ``u_result.read_pointer[2]``'s RESET_B::
     slack -0.10601386735210358 end u_result.word_held[16]$_DFFE_PP_/D
 
 The query now sorts by slack. The same query feeds the sizing's through-pin
-checks, so the sizing of runs sixteenth-pass and earlier judged some cells
+checks, so the sizing of run sixteenth-pass may have judged some cells
 on the wrong path group as well.
 
 Flow figures
