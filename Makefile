@@ -19,7 +19,7 @@ COMMON = flow/common.tcl flow/checks.tcl $(CONSTRAINTS) --section flow/config.mk
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
   check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
   eco_extract eco_shift eco eco_second_extract eco_second eco_hold_extract eco_hold close_extract close \
-  skew_extract skew close_hold_extract close_hold close_shift_extract close_shift finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
+  skew_extract skew close_hold_extract close_hold close_shift_extract close_shift diodes finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
   unit-picture
 
 all: place
@@ -193,10 +193,17 @@ close_shift: close_shift_extract
 	  env ECO_INPUT=5_8_close_hold ECO_STAGE=5_9_close_shift ECO_EXTRACT=5_9_eco CORNERS=fast MODE_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) flow/eco_hold.tcl
 
+# MACRO DIODES
+# A diode beside every SRAM input and every gate that an SRAM output drives, routed as an ECO.
+diodes: close_shift
+	@$(STAGE) 5_10_diodes --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
+	  --input $(FLOW_BUILD)/5_9_close_shift.odb flow/diodes.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) \
+	  --output $(FLOW_BUILD)/5_10_diodes.odb -- $(OPENROAD) flow/diodes.tcl
+
 FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .def $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-finish: close_shift
-	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_9_close_shift.odb flow/finish.tcl \
+finish: diodes
+	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_10_diodes.odb flow/finish.tcl \
 	  $(CLOCKED) --output $(FINAL) -- $(OPENROAD) flow/finish.tcl
 
 # One session for the abstract, one for each corner's timing view and one for each mode's constraints.
@@ -316,7 +323,7 @@ ci:
 # the final database. Every step runs even after one fails, so that a run lists every miss.
 SIGNOFF_OUT = build/signoff-full
 SIGNOFF_STEPS = check-sources signoff-run check-assertions check-xprop check-scan check-clock-tree check-reset-paths \
-  check-utilisation check-power-final handoff check-views
+  check-utilisation check-power-final check-antenna handoff check-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 signoff-run: layout
@@ -353,7 +360,7 @@ POWER_OUT = build/signoff-power
 .PHONY: check-scan check-scan-fault check-xprop check-xprop-fault check-clock-tree check-clock-tree-fault \
   check-power check-power-fault em-ir-report check-utilisation check-utilisation-fault check-assertions check-assertions-fault \
   check-reset-paths check-clock-slew check-clock-slew-fault check-opens check-opens-fault check-solve-product \
-  check-solve-product-fault
+  check-solve-product-fault check-antenna check-antenna-fault
 
 check-scan:
 	bash scripts/check_scan.sh $(SCAN_DB)
@@ -414,6 +421,15 @@ em-ir-report:
 	  POWER_TITLE="Cubeb-MVEM electromigration and static drop" \
 	  bash scripts/check_power.sh $(ROUTED_DB) $(SIGNOFF_OUT)/ir doc/em_ir_report.rst; \
 	  status=$$?; [ $$status -le 1 ]
+
+# The kit's antenna rule on the final GDS, with the SRAMs' own wires and gates, which check_antennas does not see.
+ANTENNA_GDS ?= $(FLOW_BUILD)/6_final.gds
+
+check-antenna:
+	ANTENNA_THREADS=$(NUM_CORES) bash scripts/check_antenna.sh $(ANTENNA_GDS) $(DESIGN_NAME) build/checks/antenna
+
+check-antenna-fault:
+	bash scripts/check_antenna_fault.sh
 
 check-utilisation:
 	CHECK_DB=$(UTILISATION_DB) $(OPENROAD) scripts/check_utilisation.tcl

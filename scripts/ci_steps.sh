@@ -35,6 +35,7 @@ simulation_lane() {
   step check-xprop
   step check-solve-product
   step check-solve-product-fault
+  step check-antenna-fault
 }
 
 flow_lane &
@@ -45,7 +46,7 @@ wait
 # REPORT
 passed=0
 failed=0
-for name in sources check-assertions check-xprop check-solve-product check-solve-product-fault grid detail_place check-flow-fault check-floorplan \
+for name in sources check-assertions check-xprop check-solve-product check-solve-product-fault check-antenna-fault grid detail_place check-flow-fault check-floorplan \
   check-floorplan-fault check-sources check-sources-fault early; do
   echo "== $name"
   cat "$logs/$name.log"
