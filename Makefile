@@ -217,7 +217,8 @@ views: finish
 	  env CORNERS=slow VIEW=sdc $(OPENROAD) flow/views.tcl && \
 	  env CORNERS=slow VIEW=sdc MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/views.tcl'
 
-# The .lyt names its LEFs relative to the DEF's folder, so both are given by their real paths.
+# The .lyt names its LEFs relative to the DEF's folder, so both are given by their real paths. The kit's SRAM
+# layouts hold empty BITKIT cells, which the stream-out would otherwise report as missing layouts.
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -230,7 +231,7 @@ gds: finish
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $$build/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $$build \
 	    --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$$build/6_final.def -rd in_files="$(GDS_FILES)" \
+	  GDS_ALLOW_EMPTY="RM_IHPSG13_1P_BITKIT_.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$$build/6_final.def -rd in_files="$(GDS_FILES)" \
 	    -rd seal_file= -rd out_file=$$build/6_final.gds -rd tech_file=$$build/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$build/logs/6_3_stream.log && \
 	  ! grep -E "^\[ERROR\]|Warning.*(not found|unknown)" $$build/logs/6_3_stream.log && \
