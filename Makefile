@@ -194,9 +194,10 @@ close_shift: close_shift_extract
 	  $(OPENROAD) flow/eco_hold.tcl
 
 # MACRO DIODES
-# A diode beside every SRAM input and every gate that an SRAM output drives, routed as an ECO.
+# A diode beside every SRAM input, every gate that an SRAM output drives and every gate near an antenna limit,
+# routed as an ECO.
 diodes: close_shift
-	@$(STAGE) 5_10_diodes --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO' \
+	@$(STAGE) 5_10_diodes --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO,MACRO DIODES' \
 	  --input $(FLOW_BUILD)/5_9_close_shift.odb flow/diodes.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) \
 	  --output $(FLOW_BUILD)/5_10_diodes.odb -- $(OPENROAD) flow/diodes.tcl
 

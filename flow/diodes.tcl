@@ -49,6 +49,48 @@ proc outside_macro {macro iterm} {
   return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
+# GATES NEAR THE LIMIT
+# The GDS also counts each pin's own Metal1 and the drawn gate area, and on a routed trial it read 200.5 where
+# check_antennas read 196.7. Every gate that check_antennas puts within ANTENNA_GDS_MARGIN percent of a required
+# ratio on any layer therefore gets a diode beside it too. The report is read before any diode joins a net.
+set ratios $build/reports/${stage}_antenna_ratios.txt
+check_antennas -verbose -report_file $ratios
+set threshold [expr {1.0 - $::env(ANTENNA_GDS_MARGIN) / 100.0}]
+set near_pins [dict create]
+set report [open $ratios]
+set pin ""
+set ratio ""
+while {[gets $report line] >= 0} {
+  set line [string trim $line]
+  if {[string match "Pin:*" $line]} {
+    set pin [string trim [string range $line 4 [string last " (" $line]]]
+  } elseif {[regexp {area ratio:\s+(\S+)} $line -> value]} {
+    set ratio $value
+  } elseif {[regexp {^Required ratio:\s+(\S+)} $line -> required]} {
+    if {$ratio ne "" && $required > 0 && $ratio > $threshold * $required} {
+      dict set near_pins $pin 1
+    }
+    set ratio ""
+  }
+}
+close $report
+file delete $ratios
+
+set near_gates 0
+foreach name [dict keys $near_pins] {
+  set slash [string last "/" $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "diodes: no cell for the pin $name of the antenna report"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  add_diode $iterm $x $y
+  incr near_gates
+}
+puts "diodes: $near_gates at gates within $::env(ANTENNA_GDS_MARGIN)% of an antenna limit"
+
 set macro_inputs 0
 set driven_gates 0
 foreach macro [$block getInsts] {
