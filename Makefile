@@ -17,9 +17,9 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 COMMON = flow/common.tcl flow/checks.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,CORNERS
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
-  check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold global_route detail_route \
+  check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold diodes global_route detail_route \
   eco_extract eco_shift eco eco_second_extract eco_second eco_hold_extract eco_hold close_extract close \
-  skew_extract skew close_hold_extract close_hold close_shift_extract close_shift diodes finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
+  skew_extract skew close_hold_extract close_hold close_shift_extract close_shift finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
   unit-picture
 
 all: place
@@ -88,8 +88,13 @@ shift_hold: cts
 	  flow/shift_hold.tcl $(CLOCKED) --output $(FLOW_BUILD)/4_2_shift_hold.odb -- \
 	  env MODE_SDC=$(SHIFT_SDC) $(OPENROAD) flow/shift_hold.tcl
 
-global_route: shift_hold
-	@$(STAGE) 5_1_global_route --section 'flow/config.mk:GLOBAL ROUTE,REPAIR,PLACEMENT' --input $(FLOW_BUILD)/4_2_shift_hold.odb \
+# A diode beside every SRAM input and every gate that an SRAM output drives.
+diodes: shift_hold
+	@$(STAGE) 4_3_diodes --section 'flow/config.mk:FLOORPLAN,PLACEMENT,GLOBAL ROUTE' --input $(FLOW_BUILD)/4_2_shift_hold.odb \
+	  flow/diodes.tcl flow/routing.tcl $(CLOCKED) --output $(FLOW_BUILD)/4_3_diodes.odb -- $(OPENROAD) flow/diodes.tcl
+
+global_route: diodes
+	@$(STAGE) 5_1_global_route --section 'flow/config.mk:GLOBAL ROUTE,REPAIR,PLACEMENT' --input $(FLOW_BUILD)/4_3_diodes.odb \
 	  flow/global_route.tcl $(CLOCKED) --output $(FLOW_BUILD)/5_1_global_route.odb -- $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
@@ -193,18 +198,10 @@ close_shift: close_shift_extract
 	  env ECO_INPUT=5_8_close_hold ECO_STAGE=5_9_close_shift ECO_EXTRACT=5_9_eco CORNERS=fast MODE_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) flow/eco_hold.tcl
 
-# MACRO DIODES
-# A diode beside every SRAM input, every gate that an SRAM output drives and every gate near an antenna limit,
-# routed as an ECO.
-diodes: close_shift
-	@$(STAGE) 5_10_diodes --section 'flow/config.mk:CTS,REPAIR,PLACEMENT,GLOBAL ROUTE,DETAILED ROUTE,ECO,MACRO DIODES' \
-	  --input $(FLOW_BUILD)/5_9_close_shift.odb flow/diodes.tcl flow/eco_repair.tcl flow/routing.tcl $(CLOCKED) \
-	  --output $(FLOW_BUILD)/5_10_diodes.odb -- $(OPENROAD) flow/diodes.tcl
-
 FINAL = $(addprefix $(FLOW_BUILD)/6_final,.odb .v _pg.v .def $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
-finish: diodes
-	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_10_diodes.odb flow/finish.tcl \
+finish: close_shift
+	@$(STAGE) 6_1_finish --section 'flow/config.mk:DETAILED ROUTE,VIEWS' --input $(FLOW_BUILD)/5_9_close_shift.odb flow/finish.tcl \
 	  $(CLOCKED) --output $(FINAL) -- $(OPENROAD) flow/finish.tcl
 
 # One session for the abstract, one for each corner's timing view and one for each mode's constraints.

@@ -200,6 +200,3 @@ export CLOSE_SIZE_ROUNDS = 3
 export CLOSE_SIZE_PATHS = 150
 export CLOSE_FLOP_LOAD = 0.1
 export CLOSE_FLOP_BUFFER = sg13g2_buf_8
-# MACRO DIODES
-# Room left below each antenna limit as check_antennas reads it (percent), for what the GDS adds.
-export ANTENNA_GDS_MARGIN = 20

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
-load_clocked_stage $build/5_10_diodes.odb
+load_clocked_stage $build/5_9_close_shift.odb
 set block [ord::get_db_block]
 
 # FINAL DATABASE

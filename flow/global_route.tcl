@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
-load_clocked_stage $build/4_2_shift_hold.odb
+load_clocked_stage $build/4_3_diodes.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
