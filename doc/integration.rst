@@ -6,7 +6,7 @@ Cubeb-MVEM integration notes
 notes give the chip team what it needs to place, supply, time and test the
 block. The figures come from run seventeenth-pass and its final database,
 unless a row or sentence names another run. The sign-off command passes
-the block, but three of the project's own checks fail, so the block is not
+the block, but four of the project's own checks fail, so the block is not
 signed off. The open items are listed at the end.
 
 Outline and keep-outs
@@ -382,7 +382,7 @@ The sign-off verdict of run seventeenth-pass is SIGNOFF PASS, with 28
 checks passed, slack, electrical, DRC, LVS, routing, antenna, IR, clocks and
 every functional check among them. Setup is +0.020 ns at the slow corner
 and hold +0.050 ns at the fast corner in both modes, and recovery and the
-2.5 ns reset bound are met. Three of the project's own checks, which
+2.5 ns reset bound are met. Four of the project's own checks, which
 ``make signoff`` runs on the final database after the sign-off, fail.
 
 ==================  =======  ===========================================================
@@ -396,7 +396,18 @@ check-reset-paths   fail     -0.052 ns from ``u_mbist_reset.copy`` through two h
                              their output delays (+0.425 ns at ``res_valid``)
 check-utilisation   fail     55.12% over the L against 52% (1,417,201 um2 of cells
                              and 780,223 um2 of SRAMs)
+check-antenna       fail     10 nets over 200 times their gate area on the GDS, with
+                             the SRAMs' own wires and gates: six into SRAM inputs
+                             (up to 238 on Metal2 at ``u_state1``) and four into
+                             standard cells at 200.1 to 201.2 (layout rebuilt in
+                             run eighteenth-pass)
 ==================  =======  ===========================================================
+
+The sign-off's antenna check sees of an SRAM only what its LEF states, so
+the GDS is judged by ``make check-antenna`` as well. The flow now places an
+sg13g2_antennanp beside every SRAM input and every gate that an SRAM output
+drives before global routing, 3,407 diodes on the tree stage's placement,
+but no layout made that way has been signed off.
 
 The own power check passes, with the Metal1 rails judged span by span on
 their own metal at 0.863 at most. The grid solver's own rail pieces read

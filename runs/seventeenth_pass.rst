@@ -149,8 +149,8 @@ the grid stage leaves out a channel end's stacks. Metal5 is at 0.902 and
 every via layer within. Drop at 1.25 x peak is 15.68 mV (VDD) and
 16.50 mV (VSS) along the rails, 1.31% and 1.38% of 1.2 V.
 
-Against the issue's figures
----------------------------
+Against the targets
+-------------------
 
 =====================================  ==================  ===================  ====================
 Figure                                 Run twelfth-pass    Run sixteenth-pass   Run seventeenth-pass

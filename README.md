@@ -25,7 +25,7 @@ sixteenth-pass at 4141c2a, which kept every stage through the ECO passes by
 its stamp and laid out the closing stages of 9b8479c on the RTL of b61ec3b,
 with the sequencer's `act_ready` fix. The sign-off's verdict is SIGNOFF
 PASS: 28 checks pass, setup among them at +0.020 ns and hold at +0.050 ns.
-Three of the project's own checks still fail, all in signoff/pending:
+Four of the project's own checks fail, all in signoff/pending:
 
 - clock insertion delay: six registers of the integrator reach 3.014 ns
   against 3.0 ns, behind the largest delay cell of the skew stage, which
@@ -34,7 +34,17 @@ Three of the project's own checks still fail, all in signoff/pending:
   -0.052 ns through two hold delay cells into `u_flow[0]`'s BIST write
   enable. The paths into `act_ready`, `map_ready` and `res_valid` meet
   their output delays (+0.425 ns at `res_valid`);
-- utilisation, 55.12% against 52%.
+- utilisation, 55.12% against 52%;
+- antennas on the GDS, below.
+
+The GDS of run seventeenth-pass also breaks the kit's antenna rule, which
+the sign-off's check does not see inside the SRAMs. The own strict check
+(`make check-antenna`) finds 10 nets over 200 times their gate area, six
+into SRAM inputs (up to 238 on Metal2 at `u_state1`) and four into
+standard cells at 200.1 to 201.2 (runs/eighteenth_pass.rst). The flow now
+places a diode beside every SRAM input and every gate that an SRAM output
+drives before global routing. That flow has not yet been run to sign-off,
+so the block of record was made by the flow before it.
 
 Grid electromigration passes the own power check, which judges the Metal1
 rails on their own metal. The grid solver's currents for the rail pieces
@@ -91,6 +101,7 @@ Figures are from run seventeenth-pass (9b8479c) unless a row says otherwise.
 | Static IR drop at 1.25 x peak | at most 2% | VDD 1.31%, VSS 1.38% (the VSS figure adds the rails' own resistance within each span to the solver's voltages at the stacks) | own script on the sign-off run's files |
 | Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails at 0.863 at most, judged span by span on their own metal (the solver's rail pieces read 1.203, a fault of its pin model, open in signoff/pending); Metal5 up to 0.902 (u_state0's strap at the north-west tap); vias and TopMetal1 within; clock trunks at most 0.150 | own script |
 | Utilisation over the L | 52% | 55.12% on the fixed outline | own script |
+| Antenna ratio on the GDS, SRAMs' own wires and gates included | at most 200 (the technology LEF's cumulative ratio) | 10 nets over: 238, 226 and 224 into SRAM inputs, three more into SRAMs at 200 to 204, four into standard cells at 200.1 to 201.2 (run seventeenth-pass's layout rebuilt in run eighteenth-pass) | own script |
 
 Surviving mutants (draw of commit 0f3317a, the same in runs twelfth-pass to seventeenth-pass). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
@@ -172,6 +183,7 @@ it does not measure, and each was seen to fail on a damaged input.
 | IR sources | `make check-sources` | the sign-off configuration's supply sources against the grid's taps |
 | Utilisation | `make check-utilisation` | cells and SRAMs over the L core (52%), and the outline that 52% needs |
 | IR and EM | `make check-power` | drop per rail and current per layer and via layer at 1.25 times peak, the Metal1 rails span by span on their own metal, clock trunks included, and the current of each supply tap |
+| Antennas on the GDS | `make check-antenna` | the kit's antenna rule on the final GDS, with the SRAMs' own wires and gates, by a copy of the kit's deck made at run time that counts a layer's metal only while no diode or driver joins the gate through that layer; at most 200 times the gate area on every layer (`make check-antenna-fault` runs it on three small layouts) |
 | Hand-off views | `make check-views` | each view read back by the tool that takes it: the abstract against the database, the Liberty as a black box at three corners, the SPEF on the final database, the SDC with the netlist, the GDS's top cell and notch |
 | Pin order | `make pin-order` | writes doc/pin_order.csv from the final database, and fails on a port missing from the interface's table or on the wrong edge |
 
@@ -201,7 +213,7 @@ Only a SIGNOFF PASS signs the block off.
 
     make synth          # synthesis
     make place          # floorplan, pins, scan replacement, grid, placement and repair
-    make layout         # clock tree, shift hold, routing, ECO, closing passes, final database, views and GDS
+    make layout         # clock tree, shift hold, SRAM diodes, routing, ECO, closing passes, final database, views and GDS
     make handoff        # GDS, abstract, Liberty at three corners, netlist, SPEF and SDC in build/handoff
     make em-ir-report   # the electromigration and static drop tables from the whole sign-off run
     make signoff        # layout, the whole sign-off run and the own checks, listing every miss
