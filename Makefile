@@ -99,7 +99,7 @@ global_route: diodes
 
 detail_route: global_route
 	@$(STAGE) 5_2_detail_route --section 'flow/config.mk:GLOBAL ROUTE,DETAILED ROUTE,PLACEMENT' \
-	  --input $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl $(CLOCKED) \
+	  --input $(FLOW_BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/routing.tcl flow/antenna.tcl $(CLOCKED) \
 	  --output $(FLOW_BUILD)/5_2_detail_route.odb -- $(OPENROAD) flow/detail_route.tcl
 
 # The ECO extracts in a session that saves no database, repairs shift hold and then func on the routed block,

@@ -173,6 +173,8 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # In run third-pass the markers fell to 19 by iteration 21 and no later iteration removed one, at 3 to 4 minutes
 # an iteration, so the router stops at 24 and leaves what remains to the sign-off report.
 export DETAILED_ROUTE_END_ITERATION = 24
+# Room left below each antenna limit as check_antennas reads it (percent), for the pins' own Metal1 that the GDS adds.
+export ANTENNA_GDS_MARGIN = 20
 
 # ECO
 # The routed block still misses setup on the interpolator lanes, recovery behind the core reset and hold in both

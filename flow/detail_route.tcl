@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/clocked.tcl
 source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 load_clocked_stage $build/5_1_global_route.odb
 set block [ord::get_db_block]
 set reports $build/reports
@@ -21,4 +22,5 @@ set route_options [list -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_
 detailed_route {*}$route_options
 
 repair_antenna_nets $route_options
+puts "antenna: [guard_near_limit_gates 5_2_detail_route $route_options] nets routed again"
 summarise_route 5_2_detail_route $reports/5_2_route_drc.rpt
