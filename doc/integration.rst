@@ -407,7 +407,8 @@ The sign-off's antenna check sees of an SRAM only what its LEF states, so
 the GDS is judged by ``make check-antenna`` as well. The flow now places an
 sg13g2_antennanp beside every SRAM input and every gate that an SRAM output
 drives before global routing, 3,407 diodes on the tree stage's placement,
-but no layout made that way has been signed off.
+and beside every gate within 20% of a limit after detailed routing, but no
+layout made that way has been signed off.
 
 The own power check passes, with the Metal1 rails judged span by span on
 their own metal at 0.863 at most. The grid solver's own rail pieces read

@@ -83,7 +83,13 @@ capacitance misses. Rerouted nets carried up to 0.64 pF (``place31043/X``,
 Total wire grew from 6.782 to 6.956 m. The diode adds 1.1 fF, so the
 misses come from the new routes and the added loads, which no repair pass
 followed. Its sign-off was stopped at the start, since the flow's own
-report had already failed. The strict check on its GDS is below.
+report had already failed. The strict check on its GDS took 16 minutes at
+4 threads and found no marker in any of the deck's 31 rules::
+
+    check_antenna: PASS, no marker in 31 rules
+
+So the diodes cure every net that failed, the four near-limit nets among
+them, but rerouting them on the closed block does not hold timing.
 
 A first sign-off at bb9d2f3 judged a layout without the diodes, because the
 final stage still read the shift hold pass's database (77358da reads the
@@ -98,17 +104,33 @@ a6f8b6f moves the diodes into a stage of their own, 4_3_diodes, between
 the shift hold stage and global routing, as the flow notes of the sign-off
 command advise for IHP. Global routing, the ECO passes and the closing
 passes then route, buffer and time the nets with their diodes, and the
-fanout limit is repaired with them. The near-limit diodes need routed wires
-and are left out, so the four standard-cell nets may stay.
+fanout limit is repaired with them. The near-limit diodes need routed wires,
+so 877b686 puts them in at the end of the detailed route stage, which then
+routes the changed nets again.
 
 On the tree stage's placement the stage adds 2,412 diodes at SRAM inputs
 and 995 at gates that SRAMs drive, 1,010 of them more than 30 um from their
-pin, in 29 s. The whole flow from that stage on was started in the same
-clone and was still running when this record was written.
+pin, in 29 s. Global routing then took 1,357 s, with no overflow and
+8.68 m of wire (8.63 m without the diodes). Its repair found 95 fanout and
+74 capacitance misses and inserted 1,054 buffers, and it ended worse than
+without the diodes:
+
+=============================  ======================  ======================
+Global route, after repair     Without diodes          Diodes before routing
+=============================  ======================  ======================
+Setup, slow                    -0.769 ns (TNS -28.2)   -0.913 ns (TNS -56.5)
+Hold, slow                     +0.098 ns               -0.138 ns (TNS -0.21)
+Hold, fast                     -0.041 ns (TNS -0.12)   -0.282 ns (TNS -2.50)
+=============================  ======================  ======================
+
+The ECO and closing passes repair from there. The run went on in the same
+clone from the detailed route of 877b686 and had not reached the ECO
+passes when this record was written, so none of its later figures are
+known.
 
 What was not run
 ----------------
 
-- The sign-off and the own checks on a layout with diodes placed before
-  global routing.
+- Detailed routing, the ECO and closing passes, the sign-off and the own
+  checks on a layout with diodes placed before global routing.
 - A repair pass after the diode ECO. The ECO was dropped instead.

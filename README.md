@@ -41,10 +41,14 @@ The GDS of run seventeenth-pass also breaks the kit's antenna rule, which
 the sign-off's check does not see inside the SRAMs. The own strict check
 (`make check-antenna`) finds 10 nets over 200 times their gate area, six
 into SRAM inputs (up to 238 on Metal2 at `u_state1`) and four into
-standard cells at 200.1 to 201.2 (runs/eighteenth_pass.rst). The flow now
-places a diode beside every SRAM input and every gate that an SRAM output
-drives before global routing. That flow has not yet been run to sign-off,
-so the block of record was made by the flow before it.
+standard cells at 200.1 to 201.2 (runs/eighteenth_pass.rst). The same
+diodes added by an ECO to the closed block passed the strict check with no
+marker, but the reroute took setup to -1.468 ns. The flow now places a
+diode beside every SRAM input and every gate that an SRAM output drives
+before global routing, and beside every gate within 20% of a limit after
+detailed routing. That flow has not yet been run to sign-off (it read
+-0.913 ns at global route, against -0.769 ns without the diodes), so the
+block of record was made by the flow before it.
 
 Grid electromigration passes the own power check, which judges the Metal1
 rails on their own metal. The grid solver's currents for the rail pieces

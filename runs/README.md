@@ -73,4 +73,5 @@
 | [seventeenth-pass](seventeenth_pass.rst) | RTL b61ec3b, flow 9b8479c (run sixteenth-pass's clone in five make invocations from ef69d55 to 4141c2a, stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (PASS); own checks fail on clock insertion (3.014 ns), reset paths and utilisation | -0.252 after the tie and tree stage, -0.043 after the skew stage (both extracted), +0.021 func hold pass estimate, +0.020 flow report and sign-off | -4.18, -0.10, 0.0, 0.0 | final +0.187 (fast +0.050) | 0, wire 8.63 m (before the ECO) | 0 router markers in every route; routing check and DRC clean | 1,417,201 | 55.12% |
 | [eighteenth-pass](eighteenth_pass.rst) | df98cb2 (clean clone on a new machine, `make close_shift NUM_CORES=14`), the shift hold pass's database streamed in a session of its own | rebuild through the shift hold pass, equal to run seventeenth-pass; strict antenna check on its layout fails on 10 nets (238 at worst) | -0.769 at global route, -0.043 func hold pass input, +0.020 final (flow report) | -28.2, -0.10, 0.0 | final +0.187 (fast +0.050) | 0 | 0 router markers in every route | as seventeenth-pass | as seventeenth-pass |
 | [diode-route-trial](eighteenth_pass.rst) | 332f3ce's diode stage on run eighteenth-pass's detailed route (scratch, 2 threads), streamed by hand | ECO route of 2,398 nets; strict antenna check fails on 4 standard-cell nets at 200.1 to 201.2, every SRAM net passes | not timed | - | - | not measured | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
-| [diode-eco](eighteenth_pass.rst) | 77358da in run eighteenth-pass's clone, stages kept by their stamps | diode ECO after the shift hold pass (3,689 diodes, 2,658 nets rerouted), final database, GDS and views; sign-off stopped at its start | -1.468 final (flow report) | -39.9 | final +0.029 (fast -0.138) | not measured, wire 6.782 to 6.956 m | 0 router markers, 0 antenna nets, 0 open nets; 133 slew, 79 fanout and 22 capacitance misses | not measured | not measured |
+| [diode-eco](eighteenth_pass.rst) | 77358da in run eighteenth-pass's clone, stages kept by their stamps | diode ECO after the shift hold pass (3,689 diodes, 2,658 nets rerouted), final database, GDS and views; strict antenna check passes; sign-off stopped at its start | -1.468 final (flow report) | -39.9 | final +0.029 (fast -0.138) | not measured, wire 6.782 to 6.956 m | 0 router markers, 0 antenna nets, 0 open nets; 133 slew, 79 fanout and 22 capacitance misses | not measured | not measured |
+| [diodes-before-routing](eighteenth_pass.rst) | a6f8b6f, then 877b686 from the detailed route, in run eighteenth-pass's clone (stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | global route (3,407 diodes at the SRAMs); detailed route running | -0.913 at global route | -56.5 | -0.138 (fast -0.282) at global route | 0, wire 8.68 m | not routed yet | not measured | not measured |
