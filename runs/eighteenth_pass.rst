@@ -123,14 +123,27 @@ Hold, slow                     +0.098 ns               -0.138 ns (TNS -0.21)
 Hold, fast                     -0.041 ns (TNS -0.12)   -0.282 ns (TNS -2.50)
 =============================  ======================  ======================
 
+A trial of the near-limit step alone on this run's first detailed route
+(3 threads, streamed by hand) put in 310 diodes and routed 277 nets again,
+with 0 markers and 0 open nets. The strict check then passed all four
+standard-cell nets and found four SRAM nets, which only the SRAM diodes
+guard::
+
+    check_antenna: FAIL, 44 markers on 4 nets
+      Ant.b_Metal2       ratio    226  2 gates  at (1393.77, 312.15)  in RM_IHPSG13_1P_256x32_c2_bm_bist ...
+      Ant.b_Metal4       ratio    224  2 gates  at (1395.30, 1052.86)  in RM_IHPSG13_1P_256x32_c2_bm_bist
+      Ant.b_Metal2       ratio    203  2 gates  at (1077.50, 343.94)  in RM_IHPSG13_1P_256x32_c2_bm_bist
+      Ant.b_Metal2       ratio    200  2 gates  at (471.10, 343.94)  in RM_IHPSG13_1P_256x32_c2_bm_bist
+
 The ECO and closing passes repair from there. The run went on in the same
-clone from the detailed route of 877b686 and had not reached the ECO
-passes when this record was written, so none of its later figures are
-known.
+clone from the detailed route of 877b686, which took 2,634 s, put in 305
+near-limit diodes, routed 266 nets again and ended with 0 router markers,
+0 antenna nets and 0 open nets. The first ECO pass had just started when
+this record was written, so no routed timing of this flow is known.
 
 What was not run
 ----------------
 
-- Detailed routing, the ECO and closing passes, the sign-off and the own
-  checks on a layout with diodes placed before global routing.
+- The ECO and closing passes, the sign-off and the own checks on a layout
+  with diodes placed before global routing.
 - A repair pass after the diode ECO. The ECO was dropped instead.

@@ -74,4 +74,5 @@
 | [eighteenth-pass](eighteenth_pass.rst) | df98cb2 (clean clone on a new machine, `make close_shift NUM_CORES=14`), the shift hold pass's database streamed in a session of its own | rebuild through the shift hold pass, equal to run seventeenth-pass; strict antenna check on its layout fails on 10 nets (238 at worst) | -0.769 at global route, -0.043 func hold pass input, +0.020 final (flow report) | -28.2, -0.10, 0.0 | final +0.187 (fast +0.050) | 0 | 0 router markers in every route | as seventeenth-pass | as seventeenth-pass |
 | [diode-route-trial](eighteenth_pass.rst) | 332f3ce's diode stage on run eighteenth-pass's detailed route (scratch, 2 threads), streamed by hand | ECO route of 2,398 nets; strict antenna check fails on 4 standard-cell nets at 200.1 to 201.2, every SRAM net passes | not timed | - | - | not measured | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
 | [diode-eco](eighteenth_pass.rst) | 77358da in run eighteenth-pass's clone, stages kept by their stamps | diode ECO after the shift hold pass (3,689 diodes, 2,658 nets rerouted), final database, GDS and views; strict antenna check passes; sign-off stopped at its start | -1.468 final (flow report) | -39.9 | final +0.029 (fast -0.138) | not measured, wire 6.782 to 6.956 m | 0 router markers, 0 antenna nets, 0 open nets; 133 slew, 79 fanout and 22 capacitance misses | not measured | not measured |
-| [diodes-before-routing](eighteenth_pass.rst) | a6f8b6f, then 877b686 from the detailed route, in run eighteenth-pass's clone (stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | global route (3,407 diodes at the SRAMs); detailed route running | -0.913 at global route | -56.5 | -0.138 (fast -0.282) at global route | 0, wire 8.68 m | not routed yet | not measured | not measured |
+| [near-limit-trial](eighteenth_pass.rst) | 877b686's near-limit step on run eighteenth-pass's first detailed route, without SRAM diodes (scratch, 3 threads), streamed by hand | 310 diodes, 277 nets routed again; strict antenna check passes the four standard-cell nets and fails on four SRAM nets (226 at worst) | not timed | - | - | not measured | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
+| [diodes-before-routing](eighteenth_pass.rst) | a6f8b6f, then 877b686 from the detailed route, in run eighteenth-pass's clone (stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | detailed route (3,407 diodes at the SRAMs, 305 at near-limit gates); first ECO pass running | -0.913 at global route | -56.5 | -0.138 (fast -0.282) at global route | 0, wire 8.68 m | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
