@@ -17,7 +17,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 COMMON = flow/common.tcl flow/checks.tcl $(CONSTRAINTS) --section flow/config.mk:DESIGN,MACROS,CORNERS
 
 .PHONY: tcl all synth floorplan pins scan grid check-sources check-sources-fault global_place detail_place repair place early check-floorplan \
-  check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final clean cts shift_hold diodes global_route detail_route \
+  check-floorplan-fault check-flow-fault sources synth-size ci signoff signoff-run check-power-final check-power-final-fault clean cts shift_hold diodes global_route detail_route \
   eco_extract eco_shift eco eco_second_extract eco_second eco_hold_extract eco_hold close_extract close \
   skew_extract skew close_hold_extract close_hold close_shift_extract close_shift finish views gds layout handoff check-views check-views-fault pin-order pin-order-fault \
   unit-picture
@@ -322,7 +322,7 @@ ci:
 # the final database. Every step runs even after one fails, so that a run lists every miss.
 SIGNOFF_OUT = build/signoff-full
 SIGNOFF_STEPS = check-sources signoff-run check-assertions check-xprop check-scan check-clock-tree check-reset-paths \
-  check-utilisation check-power-final check-antenna handoff check-views
+  check-utilisation check-power-final check-power-final-fault check-antenna handoff check-views
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 signoff-run: layout
@@ -330,6 +330,10 @@ signoff-run: layout
 
 check-power-final:
 	bash scripts/check_power.sh $(ROUTED_DB) $(SIGNOFF_OUT)/ir $(SIGNOFF_OUT)/em_excerpt.rst
+
+# The power check's damaged copies, made from the whole sign-off run's files.
+check-power-final-fault:
+	bash scripts/check_power_fault.sh $(ROUTED_DB) $(SIGNOFF_OUT)/ir
 
 signoff: layout
 	@passed=0; failed=0; \

@@ -197,6 +197,11 @@ export CLOSE_TIE_REACH = 20
 export CLOSE_SKEW_MARGIN = 0.05
 export CLOSE_SKEW_CELLS = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export CLOSE_SKEW_ROUNDS = 4
+# Room (ns) that a delay cell leaves below the insertion limit on the stage's own timing, where the cell's nets are
+# estimated on placement and both corners are loaded. On the rebuild of run seventeenth-pass (run eighteenth-pass)
+# the stage read 2.857 ns behind clkbuf_leaf_74_integ_clk, where the own clock tree check on the final extraction
+# read 3.014 ns.
+export CLOSE_SKEW_INSERTION_MARGIN = 0.25
 export CLOSE_SIZE_MARGIN = 0.1
 export CLOSE_SIZE_ROUNDS = 3
 export CLOSE_SIZE_PATHS = 150

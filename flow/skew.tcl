@@ -2,8 +2,10 @@
 # The gated trees arrive up to 0.5 ns before the register tree, so paths from the register tree into them lose
 # that much. A leaf of an endpoint that misses takes its clock later through a delay cell in front of its leaf
 # buffer, which keeps the leaf's own routed net. The cell is the smallest that brings the leaf's worst endpoint to
-# CLOSE_SKEW_MARGIN, while the paths that its sinks launch keep that margin and the paths into them keep their
-# hold. Where the launching paths are what stops a leaf, the leaf that they end in is taken in the next round.
+# CLOSE_SKEW_MARGIN, while the paths that its sinks launch keep that margin, the paths into them keep their hold,
+# and no sink's insertion delay at the slow corner, with the constraints' late derate, passes INSERTION_DELAY_LIMIT
+# less CLOSE_SKEW_INSERTION_MARGIN. Where the launching paths are what stops a leaf, the leaf that they end in is
+# taken in the next round.
 proc leaf_driver {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
@@ -50,6 +52,21 @@ proc leaf_slacks {sinks} {
   return [list $into $launch $hold]
 }
 
+# The latest rising clock arrival at the sinks' clock pins, over the corners loaded (the slow corner's is the
+# latest).
+proc leaf_insertion {sinks} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects $sinks -filter "direction == input"] {
+    if {![get_property $pin is_clock]} continue
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, $value)}]
+  }
+  return $latest
+}
+
 proc skew_cell {driver} {
   set block [ord::get_db_block]
   set name [$driver getName]_skew
@@ -88,6 +105,7 @@ proc remove_skew_cell {driver inst} {
 
 proc skew_leaves {} {
   set margin $::env(CLOSE_SKEW_MARGIN)
+  set insertion_bound [expr {$::env(INSERTION_DELAY_LIMIT) - $::env(CLOSE_SKEW_INSERTION_MARGIN)}]
   set targets [dict create]
   foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
       -slack_max 0] {
@@ -120,8 +138,13 @@ proc skew_leaves {} {
         replace_cell [get_cells [$inst getName]] $cell
         sta::delays_invalid
         lassign [leaf_slacks $sinks] cell_into cell_launch cell_hold
-        if {$cell_launch < $margin || $cell_hold < 0} {
+        set cell_insertion [leaf_insertion $sinks]
+        if {$cell_launch < $margin || $cell_hold < 0 || $cell_insertion > $insertion_bound} {
           set limited [expr {$cell_launch < $margin}]
+          if {$cell_insertion > $insertion_bound} {
+            puts [format "close: leaf %s behind %s reaches %.3f ns of insertion, over %.3f" [$driver getName] $cell \
+              $cell_insertion $insertion_bound]
+          }
           break
         }
         set chosen $cell
@@ -135,8 +158,9 @@ proc skew_leaves {} {
         dict set skewed $driver $chosen
       }
       lassign [leaf_slacks $sinks] into launch hold
-      puts [format "close: round %d leaf %s behind %s at %.3f ns for %.3f, launches at %.3f, hold %.3f" $round \
-        [$driver getName] [expr {$chosen eq "" ? "nothing" : $chosen}] $into $goal $launch $hold]
+      puts [format "close: round %d leaf %s behind %s at %.3f ns for %.3f, launches at %.3f, hold %.3f, insertion %.3f" \
+        $round [$driver getName] [expr {$chosen eq "" ? "nothing" : $chosen}] $into $goal $launch $hold \
+        [leaf_insertion $sinks]]
       if {$limited && $into < $goal} {
         set helper [path_leaf [worst_path max slow -from $sinks]]
         if {$helper ne "" && $helper ne $driver} {

@@ -10,13 +10,14 @@ import traceback
 from collections import defaultdict
 from pathlib import Path
 
+import grid_solve
+
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
                   "Node1 Y location", "Current"]
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 GRID_HEADER = ["net", "kind", "layer", "x0", "y0", "x1", "y1", "width", "cuts"]
 TRUNK_HEADER = ["net", "clock", "rule", "kind", "layer", "width", "length", "cuts", "pin_cap_pf"]
-BIN = 20.0
-TOLERANCE = 0.002
+TOLERANCE = grid_solve.TOLERANCE
 
 
 class CheckError(Exception):
@@ -63,6 +64,7 @@ def read_lef(path):
     area = {}
     edge = {}
     sheet = {}
+    cut_resistance = {}
     current = None
     for line in path.read_text().splitlines():
         words = line.split("#")[0].split()
@@ -84,8 +86,11 @@ def read_lef(path):
             edge[current] = number(words[1].rstrip(";"), f"{path}: {current} EDGECAPACITANCE")
         elif current is not None and words[0] == "RESISTANCE" and len(words) >= 3 and words[1] == "RPERSQ":
             sheet[current] = number(words[2].rstrip(";"), f"{path}: {current} RPERSQ")
+        elif (current is not None and words[0] == "RESISTANCE" and len(words) >= 2 and kinds.get(current) == "CUT"
+              and words[1] != "RPERSQ"):
+            cut_resistance[current] = number(words[1].rstrip(";"), f"{path}: {current} RESISTANCE")
     capacitance = {layer: (area[layer], edge[layer]) for layer in area if layer in edge}
-    return layers, kinds, limits, capacitance, sheet
+    return layers, kinds, limits, capacitance, sheet, cut_resistance
 
 
 def read_layer_capacitance(path):
@@ -103,54 +108,38 @@ def read_layer_capacitance(path):
 
 
 # GEOMETRY
-class Shapes:
-    """Boxes of one net and layer, binned for point look-up."""
-
-    def __init__(self):
-        self.bins = defaultdict(list)
-
-    def add(self, box, payload):
-        x0, y0, x1, y1 = box
-        for bx in range(int(x0 // BIN), int(x1 // BIN) + 1):
-            for by in range(int(y0 // BIN), int(y1 // BIN) + 1):
-                self.bins[bx, by].append((box, payload))
-
-    def at(self, x, y):
-        found = []
-        for box, payload in self.bins.get((int(x // BIN), int(y // BIN)), ()):
-            if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
-                found.append((box, payload))
-        return found
-
-
-def read_grid(path, rail_layer, stack_cut):
-    wires = defaultdict(Shapes)
-    vias = defaultdict(Shapes)
-    macros = Shapes()
-    cells = Shapes()
+def read_grid(path):
+    """The grid's shapes binned for look-up, its taps, and the lists that the own solve takes."""
+    wires = defaultdict(grid_solve.Boxes)
+    vias = defaultdict(grid_solve.Boxes)
+    macros = grid_solve.Boxes()
+    cells = grid_solve.Boxes()
     taps = defaultdict(list)
-    rails = {"wires": defaultdict(list), "stacks": defaultdict(list), "cells": []}
+    lists = {"wires": defaultdict(list), "pins": defaultdict(list), "vias": defaultdict(list), "cells": [], "macros": []}
     for row in read_table(path, GRID_HEADER):
         net, kind, layer = row[0], row[1], row[2]
         box = tuple(number(value, f"{path}: {row}") for value in row[3:7])
         if kind == "wire":
-            wires[net, layer].add(box, number(row[7], f"{path}: {row}"))
-            if layer == rail_layer:
-                rails["wires"][net].append((box, number(row[7], f"{path}: {row}")))
+            width = number(row[7], f"{path}: {row}")
+            wires[net, layer].add(box, width)
+            lists["wires"][net].append((layer, box, width))
         elif kind == "via":
-            vias[net, layer].add(box, int(number(row[8], f"{path}: {row}")))
-            if layer == stack_cut:
-                rails["stacks"][net].append(box)
+            cuts = int(number(row[8], f"{path}: {row}"))
+            vias[net, layer].add(box, cuts)
+            lists["vias"][net].append((layer, box, cuts))
+        elif kind == "pin":
+            lists["pins"][net].append((layer, box, number(row[7], f"{path}: {row}")))
         elif kind == "macro":
             macros.add(box, net)
+            lists["macros"].append((net.replace("\\", ""), box))
         elif kind == "cell":
             cells.add(box, net)
-            rails["cells"].append((net.replace("\\", ""), box))
+            lists["cells"].append((net.replace("\\", ""), box))
         elif kind == "tap":
             taps[net].append((layer, box))
         else:
             raise CheckError(f"{path}: unknown kind {kind!r}")
-    return (wires, vias, macros, cells), taps, rails
+    return (wires, vias, macros, cells), taps, lists
 
 
 def read_solver_power(path):
@@ -185,11 +174,11 @@ def tap_currents(rows, region, path):
     return total, count
 
 
-# RAILS
-# The solver joins each cell's supply pin to every rail node under it through 1 mOhm, so under a row of cells the
-# rail conducts several times better than its metal, and the pieces of rail between two cells carry current along
-# the row that the metal itself could not. The rails are worked out here on their own sheet resistance, from the
-# cells' power and places and the solver's voltage at each rail stack.
+# OWN SOLVE
+# The sign-off's solver joins each cell's supply pin to every rail node under it through 1 mOhm, so under a row of
+# cells the rail conducts several times better than its metal, and the pieces of rail between two cells carry
+# current along the row that the metal itself could not. The whole grid is therefore solved again here on the
+# metal's own resistance (grid_solve.py), from the cells' power in the sign-off's power table.
 def read_instance_power(path):
     """Total power (W) of each instance in the sign-off's power table."""
     if not path.is_file():
@@ -210,58 +199,6 @@ def read_instance_power(path):
     return power
 
 
-def rail_spans(ground, wire, width, stacks, loads, voltage_at, sheet):
-    """The spans of one rail between its ends and its stacks, each as (left, right, largest current, worst rail
-    voltage), currents in A. Loads are (x, current) of the cells on the rail. Between two stacks the rail is a
-    resistor with each end at the solver's voltage there, so the current at its ends is each load's share by
-    distance plus the current that the two voltages drive along it. A span at an open end of the rail sends all of
-    its loads into its one stack."""
-    x0, _, x1, _ = wire
-    ohms_per_um = sheet / width
-    sign = 1.0 if ground else -1.0
-    points = sorted(stacks)
-    if not points:
-        raise CheckError(f"rail at y {wire[1]:.3f} from x {x0:.3f} to {x1:.3f} has no stack")
-    loads = sorted(loads)
-    spans = []
-    bounds = [(x0, points[0], None, points[0])]
-    bounds += [(left, right, left, right) for left, right in zip(points, points[1:])]
-    bounds.append((points[-1], x1, points[-1], None))
-    for left, right, stack_left, stack_right in bounds:
-        inside = [(x, sign * current) for x, current in loads if left <= x < right]
-        total = sum(current for _, current in inside)
-        voltages = []
-        if stack_left is not None and stack_right is not None:
-            length = right - left
-            if length <= 0:
-                continue
-            start = -((voltage_at(stack_right) - voltage_at(stack_left)) / ohms_per_um +
-                      sum(current * (right - x) for x, current in inside)) / length
-            ends = (abs(start), abs(start + total))
-            voltage, position, flow = voltage_at(stack_left), left, start
-            for x, current in inside:
-                voltage -= ohms_per_um * flow * (x - position)
-                voltages.append(voltage)
-                position, flow = x, flow + current
-        elif stack_right is not None:
-            ends = (abs(total),)
-            voltage, position, flow = voltage_at(stack_right), right, total
-            for x, current in reversed(inside):
-                voltage += ohms_per_um * flow * (position - x)
-                voltages.append(voltage)
-                position, flow = x, flow - current
-        else:
-            ends = (abs(total),)
-            voltage, position, flow = voltage_at(stack_left), left, -total
-            for x, current in inside:
-                voltage -= ohms_per_um * flow * (x - position)
-                voltages.append(voltage)
-                position, flow = x, flow + current
-        worst = (max(voltages) if ground else min(voltages)) if voltages else None
-        spans.append((left, right, max(ends), worst))
-    return spans
-
-
 # CURRENTS
 def classify(net, rows, pins, grid, cut_between, path):
     """Each segment becomes a judged wire or via, or a part that the grid check leaves to others, or unmatched."""
@@ -280,18 +217,18 @@ def classify(net, rows, pins, grid, cut_between, path):
             if cut is None:
                 unmatched.append(f"{where}: no cut layer between {layer0} and {layer1}")
                 continue
-            found = vias[net, cut].at(x0, y0) or vias[net, cut].at(x1, y1)
+            found = vias[net, cut].entries(x0, y0) or vias[net, cut].entries(x1, y1)
             if found:
                 cuts = max(payload for _, payload in found)
                 judged.append(("via", cut, current, cuts, (x0, y0)))
                 counts["via"] += 1
-            elif macros.at(x0, y0):
+            elif macros.entries(x0, y0):
                 counts["macro via"] += 1
             else:
                 unmatched.append(f"{where}: {cut} at ({x0}, {y0}) on no via of {net}")
             continue
-        start = wires[net, layer0].at(x0, y0)
-        end = wires[net, layer0].at(x1, y1)
+        start = wires[net, layer0].entries(x0, y0)
+        end = wires[net, layer0].entries(x1, y1)
         common = [payload for box, payload in start if box in {box_ for box_, _ in end}]
         if common:
             judged.append(("wire", layer0, current, max(common), (x0, y0)))
@@ -301,11 +238,11 @@ def classify(net, rows, pins, grid, cut_between, path):
             judged.append(("wire", layer0, current, width, (x0, y0)))
             counts["wire across shapes"] += 1
         elif ((layer0, round(x0, 3), round(y0, 3)) in pins or (layer0, round(x1, 3), round(y1, 3)) in pins or
-              (cells.at(x0, y0) and cells.at(x1, y1))):
+              (cells.entries(x0, y0) and cells.entries(x1, y1))):
             counts["cell pin"] += 1
-        elif any(vias[net, cut].at(x0, y0) for pair, cut in cut_between.items() if layer0 in pair):
+        elif any(vias[net, cut].entries(x0, y0) for pair, cut in cut_between.items() if layer0 in pair):
             counts["via landing"] += 1
-        elif macros.at(x0, y0) and macros.at(x1, y1):
+        elif macros.entries(x0, y0) and macros.entries(x1, y1):
             counts["macro pin"] += 1
         else:
             unmatched.append(f"{where}: {layer0} from ({x0}, {y0}) to ({x1}, {y1}) on no shape of {net}")
@@ -330,9 +267,6 @@ def main():
     parser.add_argument("--instances", type=Path, help="the sign-off's power table of each instance; default: "
                         "power/instances.tsv beside the IR folder")
     parser.add_argument("--rail-layer", default="Metal1")
-    parser.add_argument("--pin-reach", type=float, default=10.0,
-                        help="how far from a stack (um) the nearest cell pin may lie to give its voltage")
-    parser.add_argument("--stack-cut", default="Via1")
     parser.add_argument("--title", help="title of the excerpt, which makes it a document of its own")
     args = parser.parse_args()
 
@@ -354,12 +288,12 @@ def main():
             say("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
         say(rule)
 
-    layers, kinds, density, lef_capacitance, sheet = read_lef(args.lef)
+    layers, kinds, density, lef_capacitance, sheet, cut_resistance = read_lef(args.lef)
     cut_between = {}
     for index, layer in enumerate(layers[1:-1], start=1):
         if kinds[layer] == "CUT" and kinds[layers[index - 1]] == "ROUTING" and kinds[layers[index + 1]] == "ROUTING":
             cut_between[layers[index - 1], layers[index + 1]] = layer
-    grid, taps, rails = read_grid(args.geometry / "grid.csv", args.rail_layer, args.stack_cut)
+    grid, taps, lists = read_grid(args.geometry / "grid.csv")
 
     # WORKLOAD
     # The sign-off run's figures give the bench's peak window and the power that the drop and currents come from.
@@ -442,7 +376,7 @@ def main():
         unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
         where = f"{net} ({place[0]:.1f}, {place[1]:.1f})" if place else "-"
         derated = args.em_fraction * density[layer]
-        name = f"{layer} (solver)" if layer == args.rail_layer else layer
+        name = f"{layer} (solver, not judged)" if layer == args.rail_layer else layer
         layer_rows.append([name, f"{density[layer]:g} {unit}", f"{derated:.3g}", entry["count"],
                            f"{ratio * derated:.3f}", f"{worst_current:.3f}", f"{ratio:.3f}", entry["over"], where])
         if entry["over"] and layer != args.rail_layer:
@@ -457,85 +391,66 @@ def main():
     say("Segments not judged as grid: " + ", ".join(f"{count} {kind}" for kind, count in sorted(others.items())
                                                    if kind not in ("wire", "via", "wire across shapes")))
 
-    # RAILS
+    # OWN SOLVE
     say()
-    say(f"{args.rail_layer} rails between stacks at {args.scale} x peak, on the rails' own resistance")
+    say(f"The grid solved on the metal's own resistance, at {args.scale} x peak against {args.em_fraction:.0%} of the "
+        f"LEF's DC limit")
     say()
-    say(f"The solver's {args.rail_layer} row above is not judged, because it joins each cell's supply pin to every "
-        f"rail node under the pin through 1 mOhm, which takes most of a row's length out of its resistance. The "
-        f"rails are judged here instead, each span between two stacks as a resistor that carries its cells' current "
-        f"to the stacks, by share of distance, and the current that the solver's voltages at the two stacks drive "
-        f"along it.")
+    say(f"The solver's {args.rail_layer} row above is not judged, because the solver joins each cell's supply pin to "
+        f"every rail node under the pin through 1 mOhm, which takes most of a row's length out of its resistance. "
+        f"Here every wire is a chain of resistors of its layer's sheet resistance, every via its cut resistance over "
+        f"its cuts, each macro's supply pin shapes join the straps that cross them (and are not judged), each cell "
+        f"draws its power from the table at the middle of its edge on the rail, each macro in equal parts at the "
+        f"foot of each via onto its pins, and the taps are held at the supply. Every layer and "
+        f"via is judged on this solve as well as on the solver's files.")
     say()
-    if args.rail_layer not in sheet:
-        raise CheckError(f"no RPERSQ for {args.rail_layer} in {args.lef}")
     instances = args.instances or args.ir.parent / "power" / "instances.tsv"
     power = read_instance_power(instances)
-    unpowered = [name for name, _ in rails["cells"] if name not in power]
+    unpowered = [name for name, _ in lists["cells"] + lists["macros"] if name not in power]
     if unpowered:
-        raise CheckError(f"{len(unpowered)} cells have no power in {instances}, first {unpowered[0]}")
-    edges = defaultdict(list)
-    for name, (x0, y0, x1, y1) in rails["cells"]:
-        for y in (y0, y1):
-            edges[round(y, 3)].append(((x0 + x1) / 2, power[name] / args.supply))
-    span_rows = []
-    judged_spans = 0
-    over_spans = 0
-    worst_rail = {}
+        raise CheckError(f"{len(unpowered)} instances have no power in {instances}, first {unpowered[0]}")
+    solve_rows = []
+    own_drop_rows = []
     for net in nets:
-        ground = net.upper().startswith("VSS") or net.upper().startswith("GND")
-        terminals = defaultdict(list)
-        for row in voltage_rows[net]:
-            x, y = float(row[3]), float(row[4])
-            terminals[round(y)].append((x, y, float(row[5])))
-        for (x0, y0, x1, y1), width in rails["wires"][net]:
-            middle = round((y0 + y1) / 2, 3)
-            stacks = sorted({round((box[0] + box[2]) / 2, 3) for box in rails["stacks"][net]
-                             if y0 - TOLERANCE <= (box[1] + box[3]) / 2 <= y1 + TOLERANCE
-                             and x0 - TOLERANCE <= (box[0] + box[2]) / 2 <= x1 + TOLERANCE})
-            loads = [(x, current) for x, current in edges.get(middle, ()) if x0 <= x <= x1]
-
-            # The solver's voltage at a stack is that of the nearest cell pin on the rail.
-            def voltage_at(x, middle=middle, terminals=terminals, net=net):
-                nearest = None
-                for key in (round(middle) - 1, round(middle), round(middle) + 1):
-                    for px, py, volts in terminals.get(key, ()):
-                        if abs(py - middle) <= 0.7 and (nearest is None or abs(px - x) < nearest[0]):
-                            nearest = (abs(px - x), volts)
-                if nearest is None or nearest[0] > args.pin_reach:
-                    raise CheckError(f"{net} rail at y {middle:.3f}: no cell pin within {args.pin_reach} um of the "
-                                     f"stack at x {x:.3f}")
-                return nearest[1]
-
-            for left, right, current, volts in rail_spans(ground, (x0, y0, x1, y1), width, stacks, loads, voltage_at,
-                                                          sheet[args.rail_layer]):
-                judged_spans += 1
-                ratio = current * 1000 * args.scale / (args.em_fraction * density[args.rail_layer] * width)
-                if ratio > 1:
-                    over_spans += 1
-                span_rows.append((ratio, net, middle, left, right, current * 1000 * args.scale))
-                if volts is not None:
-                    drop = volts if ground else args.supply - volts
-                    if net not in worst_rail or drop > worst_rail[net][0]:
-                        worst_rail[net] = (drop, middle, left, right)
-    if judged_spans == 0:
-        raise CheckError(f"no {args.rail_layer} rail span to judge")
-    span_rows.sort(reverse=True)
-    table(["Net", "Rail (um)", "Span (um)", f"Current at {args.scale} x (mA)", "Ratio"],
-          [[net, f"{middle:.2f}", f"{left:.1f} to {right:.1f}", f"{current:.3f}", f"{ratio:.3f}"]
-           for ratio, net, middle, left, right, current in span_rows[:8]])
+        try:
+            result = grid_solve.solve_net(
+                net, lists["wires"][net], lists["pins"][net], lists["vias"][net], taps[net],
+                [(name, box, power[name]) for name, box in lists["cells"]],
+                [(name, box, power[name]) for name, box in lists["macros"]],
+                layers, kinds, sheet, cut_resistance, args.rail_layer, args.supply)
+            summary_ = grid_solve.judge(result, density, args.em_fraction, args.scale)
+        except grid_solve.SolveError as error:
+            raise CheckError(str(error)) from None
+        if abs(result["taps"] - result["loads"]) > 1e-6 * result["loads"]:
+            failures.append(f"{net}: the own solve's taps give {result['taps'] * 1000:.4f} mA for "
+                            f"{result['loads'] * 1000:.4f} mA of loads")
+        if result["dangling"]:
+            failures.append(f"{net}: {result['dangling']} via ends meet nothing in the own solve")
+        worst_drop = float(result["drop"].max()) * args.scale * 1000
+        own_drop_rows.append([net, result["nodes"], f"{result['loads'] * 1000:.2f}",
+                              f"{result['loads'] * 1000 * args.scale:.2f}", f"{worst_drop:.2f}",
+                              f"{worst_drop / args.supply / 10:.2f}", result["floating"]])
+        if worst_drop > limit_mv:
+            failures.append(f"{net} drops {worst_drop:.1f} mV at {args.scale} x peak in the own solve, over "
+                            f"{limit_mv:.1f} mV")
+        for layer in [layer for layer in layers if layer in summary_]:
+            count, over, ratio, worst_current, x, y = summary_[layer]
+            unit = "mA/um" if kinds[layer] == "ROUTING" else "mA/cut"
+            derated = args.em_fraction * density[layer]
+            solve_rows.append([net, layer, f"{density[layer]:g} {unit}", f"{derated:.3g}", count,
+                               f"{ratio * derated:.3f}", f"{worst_current:.3f}", f"{ratio:.3f}", over,
+                               f"({x:.1f}, {y:.1f})" if x is not None else "-"])
+            if over:
+                failures.append(f"{net} {layer}: {over} pieces over {args.em_fraction:.0%} of the limit in the own "
+                                f"solve, worst {ratio:.2f}")
+    table(["Rail", "Nodes", "Load at peak (mA)", f"At {args.scale} x (mA)", f"Drop at {args.scale} x (mV)",
+           f"At {args.scale} x (%)", "Unconnected nodes"], own_drop_rows)
     say()
-    say(f"{judged_spans} spans, {over_spans} over the limit. Along the rails, the worst drop at {args.scale} x peak "
-        "is " + ", ".join(f"{worst_rail[net][0] * args.scale * 1000:.2f} mV on {net} (rail {worst_rail[net][1]:.2f}, "
-                          f"{worst_rail[net][2]:.1f} to {worst_rail[net][3]:.1f})" for net in nets if net in worst_rail)
-        + ".")
-    if over_spans:
-        failures.append(f"{args.rail_layer} rails: {over_spans} spans over {args.em_fraction:.0%} of the limit, "
-                        f"worst {span_rows[0][0]:.2f}")
-    for net in nets:
-        if net in worst_rail and worst_rail[net][0] * args.scale * 1000 > limit_mv:
-            failures.append(f"{net} rail drops {worst_rail[net][0] * args.scale * 1000:.1f} mV at {args.scale} x "
-                            f"peak, over {limit_mv:.1f} mV")
+    table(["Net", "Layer", "LEF limit", f"At {args.em_fraction:.0%}", "Judged", f"Worst at {args.scale} x",
+           f"Its current at {args.scale} x (mA)", "Worst ratio", "Over", "Worst place (um)"], solve_rows)
+    say()
+    say("Unconnected nodes are pieces of grid that no tap reaches and no load draws from, such as a strap's end "
+        "beyond its last via.")
 
     # SUPPLY TAPS
     # The solver holds a square of the tap's width, centred on the tap, at the supply. The currents leaving those

@@ -13,6 +13,7 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 for tool in openroad python3 timeout; do
   command -v "$tool" > /dev/null || { echo "check_power: missing tool $tool"; exit 1; }
 done
+python3 -c "import numpy, scipy.sparse.linalg" 2> /dev/null || { echo "check_power: missing Python module numpy or scipy"; exit 1; }
 [ -d "$ir" ] || { echo "check_power: no folder $ir"; exit 1; }
 
 # GEOMETRY

@@ -57,13 +57,17 @@ run() {
     --rc "$platform/setRC.tcl" --instances "${2:-$work/power/instances.tsv}"
 }
 
+# A case may name the text that its failure must show.
 expect_failure() {
-  local name=$1 folder=$2 instances=${3:-}
+  local name=$1 folder=$2 instances=${3:-} pattern=${4:-}
   if run "$folder" $instances > "$work/$name.log" 2>&1; then
     echo "check_power passed on $name"
     missed=$((missed + 1))
+  elif [ -n "$pattern" ] && ! grep -q -e "$pattern" "$work/$name.log"; then
+    echo "check_power failed on $name, but not with '$pattern': $(grep -m1 -e '^FAIL' -e 'cannot run' "$work/$name.log")"
+    missed=$((missed + 1))
   else
-    echo "check_power failed on $name: $(grep -m1 -e '^FAIL' -e 'cannot run' "$work/$name.log")"
+    echo "check_power failed on $name: $(grep -m1 -e "${pattern:-^FAIL}" -e 'cannot run' "$work/$name.log")"
     caught=$((caught + 1))
   fi
 }
@@ -110,18 +114,37 @@ cp -r "$work/good" "$work/missing_file"
 rm "$work/missing_file/VSS.current.csv"
 expect_failure missing_file "$work/missing_file"
 
-# The rails are judged from the power table, so a cell that draws 5 mA must fail its rail, and a table that
-# leaves a cell out must stop the check.
-python3 - "$work/power/instances.tsv" "$work/hot_cell.tsv" "$work/short_table.tsv" <<'PYTHON'
+# The own solve takes the power table, so a standard cell that draws 5 mA must fail its Metal1 rail there, and a
+# table that leaves an instance out must stop the check.
+python3 - "$work/power/instances.tsv" "$work/geometry/grid.csv" "$work/hot_cell.tsv" "$work/short_table.tsv" <<'PYTHON'
 import csv, sys
 rows = list(csv.reader(open(sys.argv[1]), delimiter="\t"))
+cells = {row[0].replace("\\", "") for row in csv.reader(open(sys.argv[2])) if row[1] == "cell"}
+name = rows[0].index("instance")
 hot = [list(row) for row in rows]
-hot[1][-1] = "6.0e-03"
-csv.writer(open(sys.argv[2], "w", newline=""), delimiter="\t").writerows(hot)
-csv.writer(open(sys.argv[3], "w", newline=""), delimiter="\t").writerows(rows[:1] + rows[2:])
+target = next(row for row in hot[1:] if row[name] in cells)
+target[-1] = "6.0e-03"
+csv.writer(open(sys.argv[3], "w", newline=""), delimiter="\t").writerows(hot)
+csv.writer(open(sys.argv[4], "w", newline=""), delimiter="\t").writerows(rows[:1] + rows[2:])
 PYTHON
-expect_failure hot_cell "$work/good" "$work/hot_cell.tsv"
+expect_failure hot_cell "$work/good" "$work/hot_cell.tsv" "Metal1: .* own solve"
 expect_failure short_table "$work/good" "$work/short_table.tsv"
+
+# A rail whose stacks are gone leaves its cells without a path to a tap, which must stop the check.
+cp "$work/geometry/grid.csv" "$work/geometry/grid.measured.csv"
+python3 - "$work/geometry/grid.measured.csv" "$work/geometry/grid.csv" <<'PYTHON'
+import csv, sys
+rows = list(csv.reader(open(sys.argv[1])))
+rails = sorted({row[4] for row in rows[1:] if row[0] == "VDD" and row[1] == "wire" and row[2] == "Metal1"})
+rail = rails[len(rails) // 2]
+bottom = next(float(row[4]) for row in rows[1:] if row[0] == "VDD" and row[2] == "Metal1" and row[4] == rail)
+top = next(float(row[6]) for row in rows[1:] if row[0] == "VDD" and row[2] == "Metal1" and row[4] == rail)
+kept = [row for row in rows if not (row[0] == "VDD" and row[1] == "via" and row[2] == "Via1"
+                                    and bottom <= (float(row[4]) + float(row[6])) / 2 <= top)]
+csv.writer(open(sys.argv[2], "w", newline="")).writerows(kept)
+PYTHON
+expect_failure unfed_rail "$work/good" "" "reach no tap"
+cp "$work/geometry/grid.measured.csv" "$work/geometry/grid.csv"
 
 python3 - "$work/geometry/trunks.good.csv" "$work/geometry/trunks.csv" <<'PYTHON'
 import csv, sys

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # GRID
-# One row a wire, one row a cut layer of each via with its number of cuts, one row a supply tap and one row an
-# instance. Coordinates are in um.
+# One row a wire, one row a cut layer of each via with its number of cuts, one row a supply tap, one row a shape of
+# a macro's supply pin and one row an instance. Coordinates are in um.
 set grid [open $out/grid.csv w]
 puts $grid "net,kind,layer,x0,y0,x1,y1,width,cuts"
 foreach name {VDD VSS} {
@@ -55,6 +55,45 @@ foreach name {VDD VSS} {
     foreach box [$pin getBoxes] {
       puts $grid [format "%s,tap,%s,%.3f,%.3f,%.3f,%.3f,0,0" $name [[$box getTechLayer] getName] [expr {[$box xMin] / $dbu}] \
         [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+}
+# A macro's supply pins join the straps over it, so each pin shape is a row of its own (kind pin), on the net of its
+# terminal, with its width.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    puts "power_geometry: macro [$inst getName] in orientation $orient"
+    exit 1
+  }
+  set bbox [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getNet] getName]
+    if {$name ni {VDD VSS}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        set layer [$geometry getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        # The masters' origin is their lower left corner, so each orientation maps a shape within the bounding box.
+        if {$orient in {R0 MX}} {
+          set x0 [expr {[$bbox xMin] + [$geometry xMin]}]
+          set x1 [expr {[$bbox xMin] + [$geometry xMax]}]
+        } else {
+          set x0 [expr {[$bbox xMax] - [$geometry xMax]}]
+          set x1 [expr {[$bbox xMax] - [$geometry xMin]}]
+        }
+        if {$orient in {R0 MY}} {
+          set y0 [expr {[$bbox yMin] + [$geometry yMin]}]
+          set y1 [expr {[$bbox yMin] + [$geometry yMax]}]
+        } else {
+          set y0 [expr {[$bbox yMax] - [$geometry yMax]}]
+          set y1 [expr {[$bbox yMax] - [$geometry yMin]}]
+        }
+        puts $grid [format "%s,pin,%s,%.3f,%.3f,%.3f,%.3f,%.3f,0" $name [$layer getName] [expr {$x0 / $dbu}] \
+          [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {min($x1 - $x0, $y1 - $y0) / $dbu}]]
+      }
     }
   }
 }

@@ -209,8 +209,8 @@ it does not measure, and each was seen to fail on a damaged input.
 ## Tools
 
 The project needs OpenROAD, OpenROAD-flow-scripts, Yosys with the slang
-front end, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2
-kit, and the machine's `signoff` command, which is the project's sign-off.
+front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and SciPy
+(the own power check's grid solve), and the IHP SG13G2 kit, and the machine's `signoff` command, which is the project's sign-off.
 Only a SIGNOFF PASS signs the block off.
 
 ## Building
