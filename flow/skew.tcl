@@ -26,11 +26,27 @@ proc path_leaf {path} {
   return [leaf_driver [sta::sta_to_db_inst $cell]]
 }
 
+# Every register and SRAM that the buffer clocks, through the buffers, delay cells and clock gates below it. A
+# buffer that drives flops can also drive further tree buffers, and a delay cell in front of it delays all of them.
 proc leaf_sinks {driver} {
   set sinks {}
-  foreach iterm [[[$driver findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [regexp {_s?df|^RM_} [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks [get_cells [[$iterm getInst] getName]]
+  set queue [list [[$driver findITerm X] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {_s?df|^RM_} $master]} {
+        lappend sinks [get_cells [$inst getName]]
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
     }
   }
   return $sinks
