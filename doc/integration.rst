@@ -5,9 +5,12 @@ Cubeb-MVEM integration notes
 14 SRAMs, a core clock of 133 MHz and a register ring on its own clock. These
 notes give the chip team what it needs to place, supply, time and test the
 block. The figures come from run seventeenth-pass and its final database,
-unless a row or sentence names another run. The sign-off command passes
-the block, but four of the project's own checks fail, so the block is not
-signed off. The open items are listed at the end.
+unless a row or sentence names another run; the supply currents, drops and
+electromigration figures come from run nineteenth-pass, the first whole run
+of the flow that puts antenna diodes at the SRAMs. The block is not signed
+off: the sign-off command passes run seventeenth-pass, whose GDS breaks the
+antenna rule, and fails run nineteenth-pass on setup and port skew. The open
+items are listed at the end.
 
 Outline and keep-outs
 ---------------------
@@ -127,36 +130,37 @@ Supply taps
 The chip's TopMetal2 rails drop onto ten TopMetal1 pads of 14 x 20 um, five
 a rail, which are the block's only supply pins. Three sit on the west feeder
 at 1/6, 1/2 and 5/6 of the height and two on the south edge at 1/4 and 3/4
-of the width. The pad centres below are those of run seventeenth-pass's grid
-stage, and the sign-off's IR sources match them.
+of the width. The pad centres below are those of the grid stage (the same in
+runs seventeenth-pass and nineteenth-pass), and the sign-off's IR sources
+match them.
 
 The currents are each tap's share at the peak workload (the bench's surge
-window from 71,096 to 74,936 ns, 189.8 mW at the typical corner), from the
-IR files of run seventeenth-pass's whole sign-off. The power run reads only the
+window from 71,096 to 74,936 ns, 191.4 mW at the typical corner), from the
+IR files of run nineteenth-pass's whole sign-off. The power run reads only the
 SRAMs' typical Liberty, which gave them 20.7 mW, so every current and drop
 here is an estimate in that share.
 
 ====  =====  ================  ============  ==============  ==============
 Rail  Edge   Pad centre (um)   At peak (mA)  At 1.25 x (mA)  TopMetal2 (um)
 ====  =====  ================  ============  ==============  ==============
-VDD   west   (11.80, 389.34)   18.15         22.69           2.36
-VDD   west   (11.80, 1168.02)  33.42         41.77           4.35
-VDD   west   (11.80, 1946.70)  47.39         59.23           6.17
-VDD   south  (576.36, 10.00)   25.56         31.95           3.33
-VDD   south  (1747.08, 10.00)  33.72         42.15           4.39
-VSS   west   (29.80, 389.34)   19.82         24.78           2.58
-VSS   west   (29.80, 1168.02)  34.77         43.46           4.53
-VSS   west   (29.80, 1946.70)  44.50         55.63           5.79
-VSS   south  (594.36, 10.00)   23.67         29.59           3.08
-VSS   south  (1765.08, 10.00)  35.48         44.35           4.62
+VDD   west   (11.80, 389.34)   18.28         22.84           2.38
+VDD   west   (11.80, 1168.02)  33.71         42.13           4.39
+VDD   west   (11.80, 1946.70)  47.76         59.70           6.22
+VDD   south  (576.36, 10.00)   25.78         32.23           3.36
+VDD   south  (1747.08, 10.00)  33.99         42.49           4.43
+VSS   west   (29.80, 389.34)   19.97         24.96           2.60
+VSS   west   (29.80, 1168.02)  35.08         43.85           4.57
+VSS   west   (29.80, 1946.70)  44.85         56.06           5.84
+VSS   south  (594.36, 10.00)   23.88         29.85           3.11
+VSS   south  (1765.08, 10.00)  35.74         44.68           4.65
 ====  =====  ================  ============  ==============  ==============
 
 The last column is the least TopMetal2 width that carries the tap's own
 current at 1.25 x peak within 60% of the LEF's DC limit (16 mA/um). A rail
 that feeds several taps in series must carry their sum. The TopVia2 array
 on each pad needs 4 to 10 cuts at the same derating (10 mA a cut), and a pad
-holds several times that number. Each rail draws 158.2 mA at peak, and the
-north-west taps carry 29.9% (VDD) and 28.1% (VSS) of it. The per-layer
+holds several times that number. Each rail draws 159.5 mA at peak, and the
+north-west taps carry 30.0% (VDD) and 28.2% (VSS) of it. The per-layer
 tables and the clock trunks are in the electromigration and static drop
 report (``make em-ir-report``).
 
@@ -166,19 +170,20 @@ IR budget
 Drops add down the hierarchy, so the chip's budget must hold the block's
 share as well as its own rails. The block is given 2% of 1.2 V per rail at
 1.25 x peak (24.0 mV), which is 1.6% at peak. The drops below are run
-seventeenth-pass's, from the same IR files. The VSS drop at 1.25 x peak
-adds the rails' own resistance within each span between two stacks to the
-solver's voltages at the stacks, since the solver's cell pins bridge most of
-each rail (runs/rail_current.rst).
+nineteenth-pass's. The sign-off's solver joins each cell's supply pin to
+every rail node under the pin, which takes most of each rail's resistance
+out (runs/rail_current.rst), so the own power check solves the grid again
+on the metal's own resistance from the sign-off's power table, and its drop
+is the larger.
 
-====  =================  =====================  =====================
-Rail  Drop at peak       Drop at 1.25 x peak    Share of its 2% used
-====  =================  =====================  =====================
-VDD   12.55 mV (1.05%)   15.68 mV (1.31%)       65%
-VSS   12.19 mV (1.02%)   16.50 mV (1.38%)       69%
-====  =================  =====================  =====================
+====  ======================  ======================  =====================
+Rail  Sign-off solver, 1.25x  Own solve, 1.25 x peak  Share of its 2% used
+====  ======================  ======================  =====================
+VDD   15.83 mV (1.32%)        23.00 mV (1.92%)        96%
+VSS   15.34 mV (1.28%)        22.88 mV (1.91%)        95%
+====  ======================  ======================  =====================
 
-The solver held every tap at exactly the rail voltage. Any difference
+Both solves held every tap at exactly the rail voltage. Any difference
 between the five taps of a rail at the chip level, and the drop along the
 chip's rails to them, comes on top of these figures. We suggest the chip
 budgets the block at its full 2% and not at the measured figure, since the
@@ -410,8 +415,19 @@ drives before global routing, 3,407 diodes on the tree stage's placement,
 and beside every gate within 20% of a limit after detailed routing, but no
 layout made that way has been signed off.
 
-The own power check passes, with the Metal1 rails judged span by span on
-their own metal at 0.863 at most. The grid solver's own rail pieces read
-1.203, because it joins each cell's supply pin to every rail node under the
-pin through 1 mOhm, and that reading stays open in signoff/pending as a
-fault of the tool (runs/rail_current.rst).
+Run nineteenth-pass laid the block out from a clean checkout of 0cef796,
+with those diodes, in one ``make signoff``. Its GDS passes the strict
+antenna check with no marker, and the own power check passes with every
+layer and via within the derated limit on its own solve (Metal1 at 0.818 at
+most). The sign-off command fails it: setup -0.527 ns, recovery -0.237 ns
+and removal -0.035 ns in func, and port skew 0.636 ns against 0.5 ns at
+``u_result.word_held[51]``. The own checks fail on clock insertion
+(3.477 ns, 31 registers over 3.0 ns), reset paths (-0.324 ns) and
+utilisation (55.98%). The cause of the setup and insertion misses is a
+fault of the skew stage, fixed after the run and not yet laid out
+(runs/nineteenth_pass.rst).
+
+The sign-off solver's Metal1 rail pieces read 1.083 in run nineteenth-pass
+(1.203 in run seventeenth-pass), because it joins each cell's supply pin to
+every rail node under the pin through 1 mOhm. That reading stays in
+signoff/pending as a fault of the tool; the own solve stands in for it.

@@ -50,54 +50,34 @@ Two trials on a copy of the same session tested this:
 - With all 188,955 filler cells removed, every hot piece read the same.
   A filler's pin joins the rail at one node and bridges nothing.
 
-The fix
--------
+The check
+---------
 
-The own check (scripts/check_power.py) now judges each Metal1 rail from its
-metal. Each span between two stacks is a resistor of the rail's sheet
-resistance (0.135 Ohm a square from the technology LEF) and width, with each
-cell's current at its centre, from the sign-off's power table, and each end
-at the solver's voltage there (the nearest cell pin's). The current into
-each stack is then every cell's share by distance, plus what the two
-voltages drive along the rail. A span at an open end of a rail sends all of
-its cells' current into its one stack. The same walk gives the voltage
-along each span, which the drop figure takes in. The solver's Metal1
-segments are still listed, marked as the solver's, and no longer judged.
-Every other layer and via is judged on the solver's currents as before.
+The own check (scripts/check_power.py with scripts/grid_solve.py) solves
+each supply net again on the metal's own resistance: every wire a chain of
+resistors of its layer's sheet resistance from the technology LEF (Metal1
+0.135 Ohm a square) over its width, every via its cut resistance over its
+cuts, the SRAMs' supply pin shapes joining the straps that cross them, each
+cell drawing its power from the sign-off's power table at the middle of
+its edge on the rail, and the taps held at the supply. A cell's supply pin
+is then part of the rail and conducts no better than the rail. Every layer
+and via is judged on that solve as well as on the solver's files, except
+the solver's Metal1 pieces, which are listed and not judged.
 
-The model keeps the solver's voltages at the stacks. The solver's
-conductive rows narrow the voltage between neighbouring stacks, so the
-current that the stacks drive along a rail may read low. On run
-sixteenth-pass that term is 0.063 mA at peak in the worst span. With every
-stack-to-stack voltage taken 1.5 times, that span reads 1.007 and the next
-0.795, and taken twice, 1.157 and 0.890.
-
-Figures
--------
-
-The check on run sixteenth-pass's sign-off files, before and after:
+On run nineteenth-pass's sign-off files (runs/nineteenth_pass.rst):
 
 =================================  ===============================  ===============================
-Figure at 1.25 x peak              Solver's segments                Rail spans
+Figure at 1.25 x peak              Solver's files                   Own solve
 =================================  ===============================  ===============================
-Metal1, worst                      1.206 (0.319 mA), VSS at         0.857 (0.226 mA), VSS rail at
-                                   (386.3, 1372.1)                  994.14 um, 518.4 to 669.6 um
-Metal1 over the limit              18 segments                      0 of 10,615 spans
-Drop, VDD / VSS                    15.68 / 15.23 mV at the pins     15.57 / 16.50 mV along the rails
+Metal1, worst                      1.083, 20 pieces over            0.818 (VDD), 0.782 (VSS)
+Metal5, worst                      0.909                            0.614 (VDD), 0.627 (VSS)
+Drop, VDD / VSS                    15.83 / 15.34 mV (1.32 / 1.28%)  23.00 / 22.88 mV (1.92 / 1.91%)
 =================================  ===============================  ===============================
 
-The worst span is one of the 151 um spans at the integrator's channel end,
-where the grid stage leaves out the stacks, and it holds the least margin
-against the voltage term above. Stacks there are the grid's own remedy. The check still fails on a
-cell that draws 5 mA and stops on a power table that leaves a cell out (the
-two new cases of ``make check-power-fault``).
-
-What is open
-------------
-
-The sign-off's IR drop comes from the same solver and so from the same
-conductive rows, and it reads 1.02% at peak for VSS. The drop along the
-rails above adds the rails' own resistance within each span to the
-solver's voltages at the stacks. It does not give the stacks the voltages
-that a solve with the rails' true resistance would, and no such solve was
-run.
+The own solve's drop is the larger, since the rails keep their resistance,
+and it leaves 4% of the 2% limit unused. Its Metal5 reads lower than the
+solver's, since the solver joins each SRAM's pin shapes in one node, which
+lets current pass through an SRAM from strap to strap at no cost. The check
+fails on a cell that draws 5 mA (on Metal1 in the own solve), stops on a
+power table that leaves an instance out, and stops on a rail whose stacks
+are gone (``make check-power-final-fault``, 12 damaged copies in all).

@@ -8,7 +8,7 @@ solves the throttle flow against intake manifold pressure in unrolled
 fixed-point stages, and integrates shaft speed and the manifold volumes. It is
 one flat block in IHP SG13G2 at 133 MHz with 14 SRAMs, on an L-shaped outline.
 
-![final layout, run seventeenth-pass](runs/seventeenth_pass/seventeenth_pass.png)
+![final layout, run nineteenth-pass](runs/nineteenth_pass/nineteenth_pass.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports, registers and word formats in [doc/interface.rst](doc/interface.rst),
@@ -18,52 +18,51 @@ with the pin order and the grid's current tables beside them.
 
 ## State
 
-The block is **not signed off**, although the sign-off command passes it.
-The block of record is run seventeenth-pass (runs/seventeenth_pass.rst):
-`make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` in the clone of run
-sixteenth-pass at 4141c2a, which kept every stage through the ECO passes by
-its stamp and laid out the closing stages of 9b8479c on the RTL of b61ec3b,
-with the sequencer's `act_ready` fix. The sign-off's verdict is SIGNOFF
-PASS: 28 checks pass, setup among them at +0.020 ns and hold at +0.050 ns.
-Four of the project's own checks fail, all in signoff/pending:
+The block is **not signed off**. The latest whole run is run
+nineteenth-pass (runs/nineteenth_pass.rst): one `make signoff NUM_CORES=14
+SIGNOFF_FLAGS=--record` from a clean checkout of 0cef796, with an antenna
+diode beside every SRAM input and every gate that an SRAM drives. Its GDS
+passes the strict antenna check (`make check-antenna`) with no marker, and
+every grid layer and via is within the derated limit on the own power
+check's solve of the grid on the metal's own resistance. The sign-off
+command fails it:
 
-- clock insertion delay: six registers of the integrator reach 3.014 ns
-  against 3.0 ns, behind the largest delay cell of the skew stage, which
-  does not yet hold a leaf to the limit;
-- the clear-arc paths from the reset copies into the SRAM enables,
-  -0.052 ns through two hold delay cells into `u_flow[0]`'s BIST write
-  enable. The paths into `act_ready`, `map_ready` and `res_valid` meet
-  their output delays (+0.425 ns at `res_valid`);
-- utilisation, 55.12% against 52%;
-- antennas on the GDS, below.
+- setup -0.527 ns (15 endpoints), recovery -0.237 ns and removal
+  -0.035 ns in func, and port skew 0.636 ns against 0.5 ns at
+  `u_result.word_held[51]`.
 
-The GDS of run seventeenth-pass also breaks the kit's antenna rule, which
-the sign-off's check does not see inside the SRAMs. The own strict check
-(`make check-antenna`) finds 10 nets over 200 times their gate area, six
-into SRAM inputs (up to 238 on Metal2 at `u_state1`) and four into
-standard cells at 200.1 to 201.2 (runs/eighteenth_pass.rst). The same
-diodes added by an ECO to the closed block passed the strict check with no
-marker, but the reroute took setup to -1.468 ns. The flow now places a
-diode beside every SRAM input and every gate that an SRAM output drives
-before global routing, and beside every gate within 20% of a limit after
-detailed routing. That flow has not yet been run to sign-off (it read
--0.913 ns at global route, against -0.769 ns without the diodes), so the
-block of record was made by the flow before it.
+Three of the project's own checks fail, in signoff/pending:
 
-Grid electromigration passes the own power check, which judges the Metal1
-rails on their own metal. The grid solver's currents for the rail pieces
-read Metal1 at 1.203 times the derated limit, because the solver joins each
-cell's supply pin to every rail node under it through 1 mOhm
-(runs/rail_current.rst). That reading stays open in signoff/pending as a
-fault of the tool, and no solve with the rails' true resistance was run.
+- clock insertion delay: 31 registers of `u_seq` and `u_mapidx` over
+  3.0 ns, up to 3.477 ns;
+- the reset clear paths, -0.324 ns into `u_integ_gate`'s clock gating
+  check; `act_ready`, `map_ready` and `res_valid` meet their output delays;
+- utilisation, 55.98% against 52%.
 
-Against run sixteenth-pass, setup went from -0.131 to +0.020 ns and the
-sign-off from OPEN to PASS, and clock insertion rose from 2.798 to
-3.014 ns. Run twelfth-pass (runs/twelfth_pass.rst), on the RTL before the
-fix, reached -0.059 ns.
+The setup and insertion misses share one cause: the skew stage put delay
+cells in front of tree buffers that also drive further leaves, and judged
+only the flops on the buffer's own net. 0be779e, after the run, takes
+every register below the buffer; a trial of the skew stage alone on run
+nineteenth-pass's database ended at -0.221 ns on its own estimate against
+-0.612 ns in the run. No layout has been made with it. The diodes at the
+SRAM inputs also cost setup before the skew stage, since about a third of
+them land more than 30 um from their pin.
 
-The integration notes, the pin order, the electromigration and drop report
-and runs/signoff.csv describe run seventeenth-pass.
+Run seventeenth-pass (runs/seventeenth_pass.rst), made before the diodes,
+is the last run that the sign-off command passed (+0.020 ns of setup,
++0.050 ns of hold), but its GDS breaks the kit's antenna rule on 10 nets
+(up to 238 against 200) and six registers reach 3.014 ns.
+
+The sign-off's grid solver joins each cell's supply pin to every rail node
+under it through 1 mOhm (runs/rail_current.rst), so its Metal1 rail pieces
+read 1.083 times the derated limit in run nineteenth-pass. That stays in
+signoff/pending as a fault of the tool, and the own power check's solve of
+the whole grid on the metal's own resistance stands in for it.
+
+The integration notes describe run seventeenth-pass, except for the supply
+currents and drops; the electromigration and drop report and
+runs/signoff.csv describe run nineteenth-pass, and the pin order is the
+same in both.
 
 Release 1.0 (doc/release.rst) went out from run ninth-pass.
 
@@ -73,11 +72,11 @@ b61ec3b gives 66,301 logic cells, buffers and ties aside, and 14 SRAMs,
 about twice the plan's estimate of 31,000 cells (runs/size.rst,
 runs/booth.rst). The outline is fixed at 2341.44 x 2336.04 um
 (5,469,697 um2, within the specification's 5,470,000 um2), and cells fill
-55% of the L against the 52% that set it.
+56% of the L against the 52% that set it.
 
 ## Targets
 
-Figures are from run seventeenth-pass (9b8479c) unless a row says otherwise.
+Figures are from run nineteenth-pass (0cef796) unless a row says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -91,23 +90,23 @@ Figures are from run seventeenth-pass (9b8479c) unless a row says otherwise.
 | Coverage, lines and branches | 90% each | 99.5% and 98.7% | sign-off coverage |
 | Logic cells at two stages, buffers and ties aside | 62,000 planned in the limits, at most 93,000 (the plan estimated about 31,000) | 66,301 | synthesis; sign-off size passes |
 | SRAMs | 14 | 14 | synthesis |
-| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | +0.020 ns (TNS 0) | sign-off slack |
-| Hold, both corners, both modes | 0 | met (+0.050 ns at the fast corner) | sign-off slack |
-| Reset bound (2.5 ns) | 0 | met | sign-off slack |
-| Clock insertion delay | at most 3.0 ns | 3.014 ns on six registers of the integrator behind one skew stage delay cell, next 2.793 ns; skew 1.118 ns; SRAM clock pins up to 2.638 ns, on the final SPEF at the slow corner with the late derate (2.798 ns in run sixteenth-pass) | own script |
+| Setup WNS, func, slow corner | 0 (5% mark -0.375 ns) | -0.527 ns, 15 endpoints, 3.647 ns in all (run seventeenth-pass: +0.020 ns) | sign-off slack (fails) |
+| Hold, both corners, both modes | 0 | met (flow report: +0.156 ns slow, -0.035 ns fast, which is the removal check below at sign-off) | sign-off slack |
+| Reset bound (2.5 ns), recovery and removal | 0 | recovery -0.237 ns (8 endpoints), removal -0.035 ns (1 endpoint); reset bound met | sign-off slack (fails) |
+| Clock insertion delay | at most 3.0 ns | 3.477 ns, 31 registers of `u_seq` and `u_mapidx` over 3.0 ns behind skew stage delay cells on tree buffers that also drive further leaves; SRAM clock pins up to 2.643 ns; on the final SPEF at the slow corner with the late derate (run seventeenth-pass: 3.014 ns) | own script (fails) |
 | Clock slew at the typical corner | at most 150 ps | within (clocks check passes) | sign-off clocks |
-| Reset clear paths to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` | 0 | -0.052 ns over 104 pins with the tree's clocks propagated, into `u_flow[0]`'s BIST write enable through two hold delay cells; the three ports meet it (+0.425 ns at `res_valid`) | own script |
+| Reset clear paths to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` | 0 | -0.324 ns into `u_integ_gate`'s clock gating check; the three ports meet it (+0.485 ns at `res_valid`) (run seventeenth-pass: -0.052 ns) | own script (fails) |
 | Slew, capacitance and fanout | within each limit | within | sign-off electrical |
-| Global route overflow | 0 | 0, 8.63 m of wire before the ECO | global route |
+| Global route overflow | 0 | 0, 8.68 m of wire before the ECO | global route |
 | Detailed route violations | 0 | 0 router markers, 0 antenna nets, 0 open nets after each ECO and closing pass; the sign-off's routing check passes | router; sign-off routing |
 | DRC on GDS | 0, no waiver | clean | sign-off DRC |
 | LVS | clean | clean (SRAMs as black boxes) | sign-off LVS |
-| Static IR drop at 1.25 x peak | at most 2% | VDD 1.31%, VSS 1.38% (the VSS figure adds the rails' own resistance within each span to the solver's voltages at the stacks) | own script on the sign-off run's files |
-| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | Metal1 rails at 0.863 at most, judged span by span on their own metal (the solver's rail pieces read 1.203, a fault of its pin model, open in signoff/pending); Metal5 up to 0.902 (u_state0's strap at the north-west tap); vias and TopMetal1 within; clock trunks at most 0.150 | own script |
-| Utilisation over the L | 52% | 55.12% on the fixed outline | own script |
-| Antenna ratio on the GDS, SRAMs' own wires and gates included | at most 200 (the technology LEF's cumulative ratio) | 10 nets over: 238, 226 and 224 into SRAM inputs, three more into SRAMs at 200 to 204, four into standard cells at 200.1 to 201.2 (run seventeenth-pass's layout rebuilt in run eighteenth-pass) | own script |
+| Static IR drop at 1.25 x peak | at most 2% | own solve on the metal's own resistance: VDD 1.92%, VSS 1.91%; the sign-off's solver: 1.32% and 1.28% | own script on the sign-off run's power table and files |
+| Grid electromigration at 1.25 x peak | within 60% of the LEF DC limit | own solve: Metal1 0.818, Metal5 0.627, TopMetal1 0.399, vias within; on the solver's files Metal5 0.909 and the rest within, except its Metal1 pieces at 1.083, a fault of its pin model, open in signoff/pending; clock trunks within | own script |
+| Utilisation over the L | 52% | 55.98% on the fixed outline, with 3,712 antenna diodes (run seventeenth-pass, without them: 55.12%) | own script (fails) |
+| Antenna ratio on the GDS, SRAMs' own wires and gates included | at most 200 (the technology LEF's cumulative ratio) | no marker in the deck's 31 rules (run seventeenth-pass: 10 nets over, up to 238) | own script |
 
-Surviving mutants (draw of commit 0f3317a, the same in runs twelfth-pass to seventeenth-pass). Six survive. Five are judged
+Surviving mutants (draw of commit 0f3317a, the same in runs twelfth-pass to nineteenth-pass). Six survive. Five are judged
 unobservable at the ports by argument, which is not a proof:
 
 - bit 11 of an inner entry of the integrator's new exhaust pressure chain,
@@ -186,7 +185,7 @@ it does not measure, and each was seen to fail on a damaged input.
 | Reset paths | `make check-reset-paths` | one core reset copy per unit, and the clear-arc paths from the copies to the SRAM and clock gate enables and to `act_ready`, `map_ready` and `res_valid` within their output delays, with the tree's clocks propagated once it is built |
 | IR sources | `make check-sources` | the sign-off configuration's supply sources against the grid's taps |
 | Utilisation | `make check-utilisation` | cells and SRAMs over the L core (52%), and the outline that 52% needs |
-| IR and EM | `make check-power` | drop per rail and current per layer and via layer at 1.25 times peak, the Metal1 rails span by span on their own metal, clock trunks included, and the current of each supply tap |
+| IR and EM | `make check-power` | drop per rail and current per layer and via layer at 1.25 times peak, judged on the sign-off's IR files and on a solve of the whole grid on the metal's own resistance from the sign-off's power table (the solver's Metal1 pieces reported, not judged), clock trunks included, and the current of each supply tap; `make signoff` also runs its damaged copies |
 | Antennas on the GDS | `make check-antenna` | the kit's antenna rule on the final GDS, with the SRAMs' own wires and gates, by a copy of the kit's deck made at run time that counts a layer's metal only while no diode or driver joins the gate through that layer; at most 200 times the gate area on every layer (`make check-antenna-fault` runs it on three small layouts) |
 | Hand-off views | `make check-views` | each view read back by the tool that takes it: the abstract against the database, the Liberty as a black box at three corners, the SPEF on the final database, the SDC with the netlist, the GDS's top cell and notch |
 | Pin order | `make pin-order` | writes doc/pin_order.csv from the final database, and fails on a port missing from the interface's table or on the wrong edge |

@@ -76,3 +76,10 @@
 | [diode-eco](eighteenth_pass.rst) | 77358da in run eighteenth-pass's clone, stages kept by their stamps | diode ECO after the shift hold pass (3,689 diodes, 2,658 nets rerouted), final database, GDS and views; strict antenna check passes; sign-off stopped at its start | -1.468 final (flow report) | -39.9 | final +0.029 (fast -0.138) | not measured, wire 6.782 to 6.956 m | 0 router markers, 0 antenna nets, 0 open nets; 133 slew, 79 fanout and 22 capacitance misses | not measured | not measured |
 | [near-limit-trial](eighteenth_pass.rst) | 877b686's near-limit step on run eighteenth-pass's first detailed route, without SRAM diodes (scratch, 3 threads), streamed by hand | 310 diodes, 277 nets routed again; strict antenna check passes the four standard-cell nets and fails on four SRAM nets (226 at worst) | not timed | - | - | not measured | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
 | [diodes-before-routing](eighteenth_pass.rst) | a6f8b6f, then 877b686 from the detailed route, in run eighteenth-pass's clone (stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | detailed route (3,407 diodes at the SRAMs, 305 at near-limit gates); first ECO pass running | -0.913 at global route | -56.5 | -0.138 (fast -0.282) at global route | 0, wire 8.68 m | 0 router markers, 0 antenna nets, 0 open nets | not measured | not measured |
+| [diodes-continued](nineteenth_pass.rst) | e5cf33d, run diodes-before-routing continued from its first ECO pass in the same clone (stages kept by their stamps; `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, niced) | final database, GDS, views, whole sign-off with --record (FAIL: slack, clocks) and own checks; strict antenna check passes | -0.413 (sign-off), -0.422 (flow report) | -12.0 (flow report) | fast -0.141 (flow report), met at sign-off | 0 | 0 router markers, 0 antenna nets, 0 open nets; sign-off routing, DRC and LVS pass | 1,451,926 | 55.99% |
+| [skew-guard-trial](nineteenth_pass.rst) | the insertion guard of 0cef796 at a margin of 0.05 ns, skew stage alone on run eighteenth-pass's rebuild of run seventeenth-pass's closing database (scratch, 4 threads), stopped in its rounds | skew rounds: leaf_74_integ estimated at 2.857 ns behind dlygate4sd3_1 (3.014 ns in the final check), leaf_82 stopped at 3.000 ns | not timed | - | - | not routed | not routed | as seventeenth-pass | as seventeenth-pass |
+| [sram-diodes-only](nineteenth_pass.rst) | 0cef796's diode stage with only the SRAM input diodes, on run nineteenth-pass's shift hold database (scratch, 4 threads) | global route stopped on GRT-0116 after repair; 813 of 2,412 diodes more than 30 um from their pin | -0.777 in repair (estimate) | -31.6 | not reported | congestion (GRT-0116) | not routed | not recorded | not measured |
+| [gate-diodes-only](nineteenth_pass.rst) | 0cef796's diode stage with only the diodes at gates that SRAMs drive (scratch, 4 threads) | global route with repair | -0.577 (-0.514 in repair) | -22.2 | +0.051 slow, -0.149 fast | 0 | not routed | not recorded | not measured |
+| [fixed-sram-diodes](nineteenth_pass.rst) | diode stage with the SRAM input diodes fixed on free sites beside their pins and every cell legalised around them (scratch, 4 threads; not committed) | global route stopped on DPL-0033 (1,320 padding misses between abutting fixed diodes) after repair; 47 diodes more than 30 um from their pin | -0.777 in repair (estimate) | -31.6 | not reported | 0 before the check | not routed | not recorded | not measured |
+| [nineteenth-pass](nineteenth_pass.rst) | 0cef796 (clean clone, one `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`) | final database, GDS, views, whole sign-off with --record (FAIL: slack, clocks) and own checks (FAIL: clock tree, reset paths, utilisation); strict antenna check and own power check pass | -0.527 (sign-off and flow report), -0.913 at global route | -5.5 (flow report), 3.647 over 15 endpoints (sign-off) | +0.156 slow, -0.035 fast (flow report); removal -0.035 at sign-off | 0, wire 8.68 m at global route | 0 router markers, 0 antenna nets, 0 open nets; sign-off routing, DRC and LVS pass | 1,451,667 | 55.98% |
+| [subtree-skew-trial](nineteenth_pass.rst) | 0be779e's skew stage alone on run nineteenth-pass's closing database (scratch, 4 threads) | skew stage with its route | -0.221 on the stage's estimate (run: -0.612) | -1.10 (run: -5.98) | fast +0.050 | not measured | not recorded | not recorded | not measured |
